@@ -196,8 +196,9 @@ The port has 512-bit data, 40-bit addresses and 6-bit IDs. Its signals are
   burst type INCR, and a 64-byte aligned address. Reads therefore return in
   issue order.
 * At most 64 reads and 16 writes are outstanding.
-* A write sends its W beat in the same cycle as its AW or later, never
-  earlier. ``axi_wlast`` is always 1. ``axi_wstrb`` marks the bytes written,
+* A write raises ``axi_wvalid`` for its W beat in the same cycle as
+  ``axi_awvalid``, and neither waits for the other's ready. ``axi_wlast`` is
+  always 1. ``axi_wstrb`` marks the bytes written,
   in whole elements for C data and one 32-bit word for a row length.
 * A response of SLVERR or DECERR on R or B sets ``STATUS.error``, and the
   address of the first such transaction of the job is held in ``ERR_ADDR``.

@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone,
+by working concrete cases through it. Findings 1 to 13 came from that review.
+The revised test clocks, read scheduling and error handling were reviewed
+again, which gave cases R2-1 to R2-5. Every fix below is part of the design
+specification. A finding stays open until the run that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - 1
+     - A beat for one lane arrives as four flits on consecutive cycles, but
+       the B FIFO takes one element a cycle and a list buffer one word every
+       two cycles, so half of a long B row or mask tile is lost.
+     - high
+     - A four-flit receive buffer per lane drains one element a cycle, under
+       per-lane flit credits. Store space is reserved separately by the top.
+     - bench run directed, Murphi model link_credit
+     - open
+   * - 2
+     - With bursts of several beats for one partition, each later beat waits
+       for its transmitter and holds the R channel. A job of 64-entry mask
+       rows and 16-element B rows then reaches only about 11 merge steps a
+       cycle.
+     - high
+     - Every read is one beat with ID 0, and reads are spaced so that no
+       transmitter gets two beats within four cycles while another
+       destination has space.
+     - bench run workload
+     - open
+   * - 3
+     - Column index and value fill the element word, so nothing marks where a
+       B row ends. A lane folds the next row's elements into the current pass
+       and hangs, and an empty B row sends nothing.
+     - high
+     - A per-lane B-row length FIFO. The plan fed it from a row header sent
+       ahead of each row. Because of R2-4 the header is replaced by a
+       last-flit marker, and the receiver counts the row's valid elements up
+       to that flit, so an empty row is one flit with no element.
+     - bench run directed, Murphi model link_credit
+     - open
+   * - 4
+     - One shift clock per counter flop puts the phases 1.25 ns apart, outside
+       the 2.0 to 3.0 ns window.
+     - high
+     - The shift clocks are Q0, Q2 and their complements, rising 2.5 ns apart
+       at 50% duty.
+     - own script: phase stagger, divider simulation
+     - open
+   * - 5
+     - The divider is reset from a scanned synchronizer. A 0 shifted into it
+       clears the counter, the shift clocks stop and the 0 can never be
+       shifted out.
+     - high
+     - The divider has its own unscanned synchronizer on the raw ``clk`` and
+       is self-correcting.
+     - own script: scan shift (a 0101 pattern through the chain that holds the
+       top's synchronizer)
+     - open
+   * - 6
+     - With the divider running, two of the four shift clocks are always high,
+       so raising ``scan_en`` switches some partitions from a low clock to a
+       high one and adds an edge.
+     - high
+     - Each shift clock passes a clock gate, so every shift clock is low when
+       ``scan_en`` changes. R2-1 completes the fix.
+     - own script: scan capture (gate-level load, two-pulse capture, unload)
+     - open
+   * - 7
+     - An errored beat of zeros among the row pointers gives one row a length
+       near 4 G, so the job never ends, and another row an offset of 0, which
+       overwrites rows already written.
+     - high
+     - Data from an errored beat is never a pointer or a length. Such rows,
+       and rows whose pointers decrease, are empty with length 0 written.
+     - bench run errors
+     - open
+   * - 8
+     - The reserved M6 band covers the lower 44 um of every SRAM. Without M6
+       straps there, each SRAM's lower half is fed through M5 alone and drops
+       about 3.6% at 1 x power.
+     - high
+     - Only signal tracks are reserved. The partition's M6 power straps and
+       pins continue through the band at their normal pitch.
+     - flow: power grid of the partition
+     - open
+   * - 9
+     - A pass's last list entries leave the fold pipeline a few cycles after
+       the pass ends. An interlock would stall a 16-entry mask with one late
+       hit for 6 cycles in 39.
+     - medium
+     - The accumulator read path forwards entries still in the fold pipeline
+       or the write packer.
+     - bench run directed (stall cycles counted)
+     - open
+   * - 10
+     - A shared fetch waits for space in a slowly draining lane, and the other
+       lane falls below 0.1 merge steps a cycle.
+     - medium
+     - A request joins a fetch only if every destination has space when the
+       fetch issues. Otherwise it gets a fetch of its own.
+     - bench run directed, Murphi model coalescer
+     - open
+   * - 11
+     - With VDD and VSS alternating on the 50 um array, one bump feeds about
+       13.6 mA at 1.25 x power and the top's drop reaches about 3.1%, over its
+       2.0% share.
+     - medium
+     - The split becomes 0.5% partition and 2.5% top at 1.25 x power (0.4% and
+       2.0% at 1 x), with a dense M8 and M9 mesh and each bump modelled over
+       its area.
+     - sign-off IR of the top with the bump map
+     - open
+   * - 12
+     - About 1,100 wires cross the spine beside the hub against about 450 free
+       tracks, so the crossbar cannot stay in the spine.
+     - medium
+     - The crossbar and link wires run on M6 in the reserved bands with M7
+       drops and repeaters in the channels, and the spine starts at 15 um.
+     - flow: global route of the top, timing from the R register to a
+       column 0 ``dn_`` register
+     - open
+   * - 13
+     - A lockup latch holds the old bit for 5 ns. A 5 ns step (phase 0 into
+       phase 2) opens the latch just as the capturing flop clocks.
+     - high
+     - Chains step only between adjacent phases, through the top, column 0
+       and column 1, or the top, column 3 and column 2.
+     - own script: scan shift, on the routed netlists with clock-tree delays
+     - open
+   * - R2-1
+     - Stopping ``clk`` at an arbitrary divider state leaves two shift clocks
+       high, because a clock gate whose clock is high when its enable drops
+       stays high. The multiplexers then add a shift edge after capture.
+     - high
+     - ``shift_en`` runs the divider. After it drops, the divider runs one
+       more turn with every gate closed and rests at 1111 with every gated
+       shift clock low.
+     - own script: scan capture, divider simulation
+     - open
+   * - R2-2
+     - Reserving the receive buffer when a read issues allows one read in
+       flight per lane, 10.2 GB/s of the 51.2 GB/s channel at 100 ns latency
+       and about 4 merge steps a cycle.
+     - high
+     - Only store space is reserved at issue. Receive-buffer credits are spent
+       as flits leave, a beat queue per transmitter absorbs bunched beats, and
+       reads are spaced four cycles per partition and eight per lane.
+     - bench run workload at a long memory latency, Murphi model link_credit
+     - open
+   * - R2-3
+     - A burst that pulses the phases in the order 0, 1, 2, 3 makes the step
+       from the top into column 3 a 7.5 ns forward step, which loses a bit in
+       each of chains 8 to 15.
+     - high
+     - Every burst starts and ends at state 1111, so the phases pulse in the
+       order 2, 3, 0, 1 and that step is 2.5 ns backward.
+     - own script: scan shift through every chain
+     - open
+   * - R2-4
+     - Elements of an errored data beat are still used, as B row numbers from
+       an A beat, and a zero-filled errored B beat inserts products in
+       column 0.
+     - high
+     - The top clears the valid bits of every element of an errored mask, A
+       or B beat. The receiver counts a B row's length from its valid
+       elements up to the last flit.
+     - bench run errors
+     - open
+   * - R2-5
+     - The scan ports run on a divided clock whose phase is not available at
+       the boundary, so the tester cannot time them.
+     - medium
+     - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
+       ``scan_in`` and ``scan_out`` are constrained against it.
+     - shift-mode timing sign-off of the top
+     - open
