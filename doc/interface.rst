@@ -367,8 +367,36 @@ domain.
      - RW
      - rows finished by lane 1
 
-A counter counts up by one in every cycle in which its lane makes a merge
-step, wraps at 2^32, and takes the written value on a write. A write that
+A merge step is a cycle in which the lane's merge takes one of five
+decisions on the heads of the mask tile, the product stream (the current B
+row) and the accumulator list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - condition, first that holds
+     - heads advanced
+   * - copy
+     - the accumulator head's column is below the product's
+     - accumulator
+   * - drop
+     - the product's column is below the mask head's, or the mask is used up
+     - product
+   * - skip
+     - the product's column is above the mask head's
+     - mask
+   * - fold
+     - product, mask and accumulator columns are equal
+     - product, mask, accumulator
+   * - insert
+     - product and mask columns are equal, no accumulator entry for it
+     - product, mask
+
+A used-up stream compares above every column. A pass ends when the product
+stream and the accumulator list are both used up, and the next pass restarts
+the mask at the first entry of the tile. A counter counts up by one in every
+cycle in which its lane makes a merge step, wraps at 2^32, and takes the written value on a write. A write that
 meets a step in the same cycle gives the written value. The throughput figure
 of a job is the sum of all lanes' ``STEPS`` over the job, divided by
 ``CYCLES``.
@@ -527,10 +555,11 @@ and element 1 in ``dn_data[127:64]``.
    * - 2:0
      - kind
      - 1 mask tile, 2 mask tile that is the last of its row, 3 A segment,
-       4 A segment that is the last of its tile, 5 B row; others unused
+       4 A segment that is the last of its tile, 5 B row, 6 job
+       configuration; 0 and 7 are dropped
    * - 3
      - lane
-     - destination lane
+     - destination lane, 0 with one lane
    * - 5:4
      - valid
      - bit 4 element 0, bit 5 element 1
@@ -552,8 +581,14 @@ interleave. For every lane, the top sends:
   order, the last one with kind 4;
 * for each B-row request of the lane, in request order: one B row.
 
+At the start of every job, before any other flit of that job, the top sends
+every lane one configuration flit (kind 6, ``last`` 1, no valid element) with
+the job's semiring code in ``dn_data[1:0]``. It takes a receive buffer credit
+like any other flit. A lane uses the semiring of the last configuration flit
+it received, and plus-times after a reset.
+
 Credits flow back on ``dn_credit``, bit ``4*lane + n``, one pulse for each
-unit returned:
+unit returned. Bits 7:4 are 0 with one lane.
 
 .. list-table::
    :header-rows: 1
@@ -568,8 +603,8 @@ unit returned:
      - a flit has left the lane's receive buffer
    * - 1
      - B FIFO element
-     - 128
-     - the merge has taken a B element from the lane's B FIFO
+     - 128, or 256 with one lane
+     - an element has left the lane's B FIFO for the merge
    * - 2
      - mask buffer
      - 2

@@ -1,6 +1,12 @@
 // Shared widths, codes and register addresses of the engine.
 package spgemm_pkg;
 
+  // SIZING
+  // One lane a partition came nearest the planned 25,000 cells at the first
+  // synthesis (20,100 against 40,700 with two).
+  localparam int PART_LANES = 1;
+  localparam int PARTITIONS = 8;
+
   // DATA FORMATS
   localparam int ELEM_W   = 64;
   localparam int COL_W    = 32;
@@ -20,6 +26,7 @@ package spgemm_pkg;
   localparam logic [2:0] DN_A         = 3'd3;
   localparam logic [2:0] DN_A_LAST    = 3'd4;  // last segment of the tile
   localparam logic [2:0] DN_B         = 3'd5;
+  localparam logic [2:0] DN_CONFIG    = 3'd6;  // job semiring in data bits 1:0
 
   localparam int DN_SIDE_KIND  = 0;  // bits 2:0
   localparam int DN_SIDE_LANE  = 3;
