@@ -618,7 +618,21 @@ The top sends a flit only with a receive buffer credit for its lane, reserves
 B FIFO credits for the valid elements of a B data beat when it issues the
 read, and starts a mask tile or an A segment only with a mask or A buffer
 credit. A receiver therefore never overflows, and the stores behind it always
-have room.
+have room. The top also keeps these rules:
+
+* A flit with no valid element is sent only as the last flit of a chunk.
+  A beat for both lanes of one partition goes as two flit sequences, lower
+  lane first.
+* A lane has at most as many B-row requests outstanding as its B-row length
+  FIFO is deep (eight), so that FIFO needs no credit.
+* An empty B row takes its place in the read order without an AXI read and
+  reserves no B FIFO space.
+* The B FIFO reservation of elements dropped from an errored beat is
+  returned by the top itself when the beat arrives.
+
+The receiver records where a B row ends no later than it stores the first
+element of the next row, so the merge never takes an element of the next row
+into the current pass.
 
 Up link
 ~~~~~~~
@@ -682,9 +696,11 @@ Resource conflicts
    * - B-row fetch
      - lanes that request the same B row
      - a request joins a fetch of the same row that has not started when
-       every destination has room for the first beat; otherwise it gets a
-       fetch of its own; each lane receives its rows in its own request
-       order
+       it and every destination have room for the first beat; otherwise it
+       gets a fetch of its own; a beat is read for the destinations whose
+       oldest fetch this is, that have room for the beat and are at that
+       beat, and every other destination gets its own read of it later;
+       each lane receives its rows in its own request order
    * - up link
      - B-row requests and results
      - separate credits; when both are ready in one cycle the request goes
