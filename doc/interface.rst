@@ -444,8 +444,8 @@ on one ``ring_clk`` cycle later.
 * If a flit to pass and a response to send meet in one cycle, the flit goes
   first and the response follows in the next free cycle.
 * A station takes one request at a time. A request addressed to a station
-  that is still waiting is passed on unchanged, with ``hop`` 0, and leaves
-  the ring unanswered. The controller therefore keeps one request on the ring
+  that is still waiting is passed on with ``hop`` 15, so that no later
+  station takes it, and leaves the ring unanswered. The controller therefore keeps one request on the ring
   and waits for its response.
 * A request for hop 9 or above leaves the ring unanswered.
 

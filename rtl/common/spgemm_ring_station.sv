@@ -86,8 +86,12 @@ module spgemm_ring_station (
       ring_out_kind <= ring_in_kind;
       ring_out_addr <= ring_in_addr;
       ring_out_data <= ring_in_data;
+      // A request for this station while it is busy leaves with hop 15, so
+      // that no later station can take it and it leaves the ring unanswered.
       if (flit_is_request && ring_in_hop != 4'd0) begin
         ring_out_hop <= ring_in_hop - 4'd1;
+      end else if (flit_is_request) begin
+        ring_out_hop <= 4'hF;
       end else begin
         ring_out_hop <= ring_in_hop;
       end

@@ -1,0 +1,433 @@
+// B-row request intake, fetch table with shared fetches, and B FIFO credits.
+module spgemm_brow_coalescer
+  import spgemm_pkg::*;
+  import spgemm_top_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [31:0]           b_rows,
+  input  logic [33:0]           b_ptr_base,
+
+  // LANE REQUESTS
+  input  logic [7:0]            request_valid,
+  input  logic [7:0]            request_lane,
+  input  logic [7:0][31:0]      request_row,
+  output logic [7:0]            request_pop,
+
+  // B FIFO CREDITS
+  input  logic [LANE_COUNT-1:0] credit_return,
+  input  logic                  refund_valid,
+  input  logic [LANE_COUNT-1:0] refund_lanes,
+  input  logic [3:0]            refund_count,
+
+  // POINTER BEATS
+  input  logic                  pointer_b,
+  input  logic [FETCH_W-1:0]    pointer_fetch,
+  input  logic                  pointer_has_lo,
+  input  logic                  pointer_has_hi,
+  input  logic                  pointer_error,
+  input  logic [511:0]          beat_data,
+
+  // POINTER READS
+  output logic                  bptr_valid,
+  output logic [33:0]           bptr_addr,
+  output logic [FETCH_W-1:0]    bptr_fetch,
+  output logic                  bptr_has_lo,
+  output logic                  bptr_has_hi,
+  input  logic                  bptr_take,
+
+  // ELEMENT READS
+  output logic                  bdata_valid,
+  output logic [28:0]           bdata_beat,       // element index over 8
+  output logic [LANE_COUNT-1:0] bdata_lanes,
+  output logic [2:0]            bdata_first,
+  output logic [2:0]            bdata_last,
+  output logic                  bdata_chunk_last,
+  output logic                  bdata_empty,
+  input  logic                  bdata_take
+);
+
+  // Fetch table
+  logic [FETCHES-1:0]                   fetch_valid;
+  logic [FETCHES-1:0][31:0]             fetch_row;
+  logic [FETCHES-1:0][LANE_COUNT-1:0]   fetch_lanes;       // destinations still to serve
+  logic [FETCHES-1:0][1:0]              fetch_todo;        // pointer reads not yet issued
+  logic [FETCHES-1:0]                   fetch_known;       // both pointers returned
+  logic [FETCHES-1:0]                   fetch_started;     // a beat has been read
+  logic [FETCHES-1:0]                   fetch_lo_error;
+  logic [FETCHES-1:0]                   fetch_empty;
+  logic [FETCHES-1:0][31:0]             fetch_start;       // first element
+  logic [FETCHES-1:0][31:0]             fetch_last;        // last element
+  logic [FETCHES-1:0][3:0]              fetch_first_count; // elements in the first beat
+  logic [FETCHES-1:0]                   fetch_single;      // one beat only
+
+  // Fetches of each lane in request order
+  logic [LANE_COUNT-1:0][B_REQUESTS-1:0][FETCH_W-1:0] lane_queue;
+  logic [LANE_COUNT-1:0][2:0]           lane_read;
+  logic [LANE_COUNT-1:0][2:0]           lane_write;
+  logic [LANE_COUNT-1:0][3:0]           lane_count;
+  logic [LANE_COUNT-1:0]                lane_first;        // at the first beat of its fetch
+  logic [LANE_COUNT-1:0]                lane_at_last;      // next beat is the last one
+  logic [LANE_COUNT-1:0][28:0]          lane_beat;         // next beat after the first
+  logic [LANE_COUNT-1:0][8:0]           credit;
+  logic [LANE_COUNT-1:0]                credit_return_q;   // registered again at the spine centre
+
+  logic [LANE_COUNT-1:0][FETCH_W-1:0]   head;
+  logic [LANE_COUNT-1:0]                head_known;
+  logic [LANE_COUNT-1:0]                head_empty;
+  logic [LANE_COUNT-1:0][3:0]           need;
+  logic [LANE_COUNT-1:0]                ready;
+  logic [LANE_COUNT-1:0]                room;
+
+  // Intake
+  logic                                 intake_valid;
+  logic [LANE_W-1:0]                    intake_lane;
+  logic [31:0]                          intake_row;
+  logic [2:0]                           intake_next;
+  logic [7:0]                           offer;
+  logic [7:0]                           offer_rotated;
+  logic                                 pick_found;
+  logic [2:0]                           pick;
+  logic                                 intake_ready;
+  logic                                 intake_empty_row;
+  logic [FETCHES-1:0]                   match;
+  logic                                 join_found;
+  logic [FETCH_W-1:0]                   join_slot;
+  logic                                 alloc_found;
+  logic [FETCH_W-1:0]                   alloc_slot;
+  logic                                 place;
+  logic [FETCH_W-1:0]                   place_slot;
+
+  // Element beat
+  logic                                 leader_valid;
+  logic [LANE_W-1:0]                    leader;
+  logic [LANE_W-1:0]                    leader_next;
+  logic                                 leader_next_valid;
+  logic [LANE_W-1:0]                    turn;
+  logic [LANE_COUNT-1:0]                ready_rotated;
+  logic [FETCH_W-1:0]                   fetch;
+  logic                                 at_first;
+  logic                                 at_last;
+  logic [28:0]                          beat;
+  logic [LANE_COUNT-1:0]                served;
+  logic                                 retire;
+
+  // Pointer beat
+  logic [FETCHES-1:0]                   wants_pointer;
+  logic [FETCH_W-1:0]                   pointer_slot;
+  logic [3:0]                           pointer_word;
+  logic [31:0]                          lo_word;
+  logic [31:0]                          hi_word;
+  logic [31:0]                          lo_value;
+  logic                                 lo_error;
+  logic [31:0]                          last_value;
+  logic [3:0]                           length;    // elements of a one-beat row
+  logic                                 bad_pair;
+  logic                                 single;
+
+  // LANE STATE
+  // A lane's need is the size of its next beat, so it never waits for room
+  // that a beat does not use.
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane
+    assign head[l] = lane_queue[l][lane_read[l]];
+    assign head_known[l] = (lane_count[l] != 4'd0) & fetch_known[head[l]];
+    assign head_empty[l] = fetch_empty[head[l]];
+    assign need[l] = lane_first[l] ? fetch_first_count[head[l]]
+                   : lane_at_last[l] ? {1'b0, fetch_last[head[l]][2:0]} + 4'd1
+                   : 4'd8;
+    assign ready[l] = head_known[l] & (head_empty[l] | (credit[l] >= {5'd0, need[l]}));
+    assign room[l] = (credit[l] >= 9'd8);
+  end
+
+  // INTAKE
+  // A receiver's head is stale in the cycle its pop is on the way.
+  assign offer = request_valid & ~request_pop;
+  assign offer_rotated = (offer >> intake_next) | (offer << (4'd8 - {1'b0, intake_next}));
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (offer_rotated[i]) begin
+        pick_found = 1'b1;
+        pick = intake_next + 3'(i);
+      end
+    end
+  end
+
+  assign intake_ready = ~intake_valid | place;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+      intake_lane <= '0;
+      intake_next <= 3'd0;
+      request_pop <= 8'd0;
+    end else begin
+      request_pop <= 8'd0;
+      if (intake_ready) begin
+        intake_valid <= pick_found;
+        if (pick_found) begin
+          intake_lane <= (LANES == 1) ? LANE_W'(pick) : LANE_W'({pick, request_lane[pick]});
+          intake_next <= pick + 3'd1;
+          request_pop[pick] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_ready) begin
+      intake_row <= request_row[pick];
+    end
+  end
+
+  // JOIN OR NEW FETCH
+  // A request joins an unstarted fetch of its row when it and every
+  // destination have room for a full beat; otherwise it gets its own fetch.
+  assign intake_empty_row = (intake_row >= b_rows);
+
+  for (genvar s = 0; s < FETCHES; s++) begin : g_match
+    assign match[s] = fetch_valid[s] & ~fetch_started[s] & (fetch_row[s] == intake_row)
+                    & ~fetch_lanes[s][intake_lane] & ~(bdata_take & (fetch == FETCH_W'(s)))
+                    & room[intake_lane] & ((fetch_lanes[s] & ~room) == '0);
+  end
+
+  always_comb begin
+    join_found = 1'b0;
+    join_slot = '0;
+    alloc_found = 1'b0;
+    alloc_slot = '0;
+    for (int s = FETCHES - 1; s >= 0; s--) begin
+      if (match[s]) begin
+        join_found = 1'b1;
+        join_slot = FETCH_W'(s);
+      end
+      if (!fetch_valid[s]) begin
+        alloc_found = 1'b1;
+        alloc_slot = FETCH_W'(s);
+      end
+    end
+  end
+
+  assign place = intake_valid & (join_found | alloc_found) & (lane_count[intake_lane] != 4'(B_REQUESTS));
+  assign place_slot = join_found ? join_slot : alloc_slot;
+
+  // ELEMENT BEAT
+  // A leader lane is chosen a cycle ahead. The beat goes to every lane that
+  // has this fetch at the head of its order, has room and is at the same beat;
+  // a lane left behind gets its own read of the beat later.
+  assign ready_rotated = (ready >> turn) | (ready << (LANE_COUNT - 32'(turn)));
+
+  always_comb begin
+    leader_next_valid = 1'b0;
+    leader_next = '0;
+    for (int i = LANE_COUNT - 1; i >= 0; i--) begin
+      if (ready_rotated[i]) begin
+        leader_next_valid = 1'b1;
+        leader_next = LANE_W'((32'(turn) + i) % LANE_COUNT);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leader_valid <= 1'b0;
+      leader <= '0;
+      turn <= '0;
+    end else begin
+      leader_valid <= leader_next_valid;
+      leader <= leader_next;
+      if (bdata_take) begin
+        turn <= LANE_W'((32'(leader) + 1) % LANE_COUNT);
+      end
+    end
+  end
+
+  assign fetch = head[leader];
+  assign at_first = lane_first[leader];
+  assign beat = at_first ? fetch_start[fetch][31:3] : lane_beat[leader];
+  assign at_last = at_first ? fetch_single[fetch] : lane_at_last[leader];
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_served
+    assign served[l] = ready[l] & (head[l] == fetch)
+                     & (fetch_empty[fetch] | ((lane_first[l] == at_first) & (at_first | (lane_beat[l] == beat))));
+  end
+
+  assign bdata_valid = leader_valid & ready[leader];
+  assign bdata_beat = beat;
+  assign bdata_lanes = served;
+  assign bdata_empty = fetch_empty[fetch];
+  assign bdata_first = (bdata_empty || !at_first) ? 3'd0 : fetch_start[fetch][2:0];
+  assign bdata_last = bdata_empty ? 3'd0 : at_last ? fetch_last[fetch][2:0] : 3'd7;
+  assign bdata_chunk_last = bdata_empty | at_last;
+  assign retire = bdata_chunk_last & ((fetch_lanes[fetch] & ~served) == '0);
+
+  // POINTER READ
+  // B.ptr[k+1] sits in the next beat when k is the last word of its beat.
+  for (genvar s = 0; s < FETCHES; s++) begin : g_pointer
+    assign wants_pointer[s] = fetch_valid[s] & (fetch_todo[s] != 2'd0);
+  end
+
+  always_comb begin
+    pointer_slot = '0;
+    for (int s = FETCHES - 1; s >= 0; s--) begin
+      if (wants_pointer[s]) begin
+        pointer_slot = FETCH_W'(s);
+      end
+    end
+  end
+
+  assign bptr_valid = (wants_pointer != '0);
+  assign bptr_fetch = pointer_slot;
+  assign bptr_has_lo = fetch_todo[pointer_slot][0];
+  assign bptr_has_hi = ~fetch_todo[pointer_slot][0] | (fetch_row[pointer_slot][3:0] != 4'hF);
+  assign bptr_addr = b_ptr_base + {6'd0, fetch_row[pointer_slot][31:4]} + {33'd0, ~fetch_todo[pointer_slot][0]};
+
+  // POINTER RETURN
+  // Errored or decreasing pointers make the row empty.
+  assign pointer_word = fetch_row[pointer_fetch][3:0];
+  assign lo_word = beat_data[{pointer_word, 5'd0} +: 32];
+  assign hi_word = beat_data[{pointer_word + 4'd1, 5'd0} +: 32];
+  assign lo_value = pointer_has_lo ? lo_word : fetch_start[pointer_fetch];
+  assign lo_error = pointer_has_lo ? pointer_error : fetch_lo_error[pointer_fetch];
+  assign bad_pair = lo_error | pointer_error | (hi_word <= lo_value);
+  assign last_value = hi_word - 32'd1;
+  assign length = hi_word[3:0] - lo_value[3:0];
+  assign single = (lo_value[31:3] == last_value[31:3]);
+
+  // FETCH TABLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= '0;
+      fetch_lanes <= '0;
+      fetch_todo <= '0;
+      fetch_known <= '0;
+      fetch_started <= '0;
+    end else begin
+      if (bdata_take) begin
+        fetch_started[fetch] <= 1'b1;
+        if (bdata_chunk_last) begin
+          fetch_lanes[fetch] <= fetch_lanes[fetch] & ~served;
+        end
+        if (retire) begin
+          fetch_valid[fetch] <= 1'b0;
+        end
+      end
+      if (bptr_take) begin
+        if (fetch_todo[pointer_slot][0]) begin
+          fetch_todo[pointer_slot][0] <= 1'b0;
+        end else begin
+          fetch_todo[pointer_slot][1] <= 1'b0;
+        end
+      end
+      if (pointer_b && pointer_has_hi) begin
+        fetch_known[pointer_fetch] <= 1'b1;
+      end
+      if (place) begin
+        if (join_found) begin
+          fetch_lanes[join_slot][intake_lane] <= 1'b1;
+        end else begin
+          fetch_valid[alloc_slot] <= 1'b1;
+          fetch_lanes[alloc_slot] <= LANE_COUNT'(1) << intake_lane;
+          fetch_started[alloc_slot] <= 1'b0;
+          fetch_todo[alloc_slot] <= intake_empty_row ? 2'b00 : (intake_row[3:0] == 4'hF) ? 2'b11 : 2'b01;
+          fetch_known[alloc_slot] <= intake_empty_row;
+        end
+      end
+    end
+  end
+
+  // Fetch rows and pointers hold no reset; the valid bits qualify them.
+  always_ff @(posedge clk) begin
+    if (pointer_b) begin
+      if (pointer_has_hi) begin
+        fetch_empty[pointer_fetch] <= bad_pair;
+        fetch_start[pointer_fetch] <= lo_value;
+        fetch_last[pointer_fetch] <= last_value;
+        fetch_single[pointer_fetch] <= single;
+        fetch_first_count[pointer_fetch] <= single ? length : 4'd8 - {1'b0, lo_value[2:0]};
+      end else begin
+        fetch_start[pointer_fetch] <= lo_word;
+        fetch_lo_error[pointer_fetch] <= pointer_error;
+      end
+    end
+    if (place && !join_found) begin
+      fetch_row[alloc_slot] <= intake_row;
+      fetch_empty[alloc_slot] <= intake_empty_row;
+    end
+  end
+
+  // LANE ORDER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_read <= '0;
+      lane_write <= '0;
+      lane_count <= '0;
+      lane_first <= '1;
+      lane_at_last <= '0;
+    end else begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        logic push;
+        logic pop;
+        push = place && (intake_lane == LANE_W'(l));
+        pop = bdata_take && served[l] && bdata_chunk_last;
+        if (push) begin
+          lane_write[l] <= lane_write[l] + 3'd1;
+        end
+        if (pop) begin
+          lane_read[l] <= lane_read[l] + 3'd1;
+        end
+        lane_count[l] <= lane_count[l] + {3'd0, push} - {3'd0, pop};
+        if (bdata_take && served[l]) begin
+          lane_first[l] <= bdata_chunk_last;
+          lane_at_last[l] <= (beat + 29'd1 == fetch_last[fetch][31:3]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (place && intake_lane == LANE_W'(l)) begin
+        lane_queue[l][lane_write[l]] <= place_slot;
+      end
+      if (bdata_take && served[l]) begin
+        lane_beat[l] <= beat + 29'd1;
+      end
+    end
+  end
+
+  // B FIFO CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        credit[l] <= 9'(B_CREDITS);
+      end
+    end else begin
+      credit_return_q <= credit_return;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        credit[l] <= credit[l]
+                   - ((bdata_take && served[l] && !bdata_empty) ? {5'd0, need[l]} : 9'd0)
+                   + {8'd0, credit_return_q[l]}
+                   + ((refund_valid && refund_lanes[l]) ? {5'd0, refund_count} : 9'd0);
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        assert (credit[l] <= 9'(B_CREDITS));
+        assert (lane_count[l] <= 4'(B_REQUESTS));
+      end
+      assert (!(bdata_take && !bdata_valid));
+      assert (!(pointer_b && !fetch_valid[pointer_fetch]));
+      assert (!(intake_valid && !place && lane_count[intake_lane] == 4'(B_REQUESTS)));
+      assert (LANES == 2 || request_valid == 8'd0 || (request_lane & request_valid) == 8'd0);
+    end
+  end
+
+endmodule

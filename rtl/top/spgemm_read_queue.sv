@@ -1,0 +1,115 @@
+// Queue of issued reads with its two oldest entries held in registers.
+module spgemm_read_queue #(
+  parameter int DEPTH = 62,       // entries behind the two head registers
+  parameter int WIDTH = 63,
+  parameter int TYPE_LSB = 34     // field that the R flow control looks ahead at
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_entry,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  output logic             next_valid,
+  output logic [2:0]       next_type,
+  output logic [6:0]       count        // entries held, head registers included
+);
+
+  localparam int PTR_W = 6;       // DEPTH is at most 64
+
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [6:0]       memory_count;
+
+  logic [WIDTH-1:0] next;
+  logic             head_valid_next;
+  logic [WIDTH-1:0] head_next;
+  logic             next_valid_next;
+  logic [WIDTH-1:0] next_next;
+  logic             take_memory;
+  logic             write_memory;
+
+  // HEAD REGISTERS
+  // Entries move up in order: head, next, then the memory from its read pointer.
+  always_comb begin
+    head_valid_next = head_valid;
+    head_next = head;
+    next_valid_next = next_valid;
+    next_next = next;
+    take_memory = 1'b0;
+    write_memory = 1'b0;
+    if (pop) begin
+      head_valid_next = next_valid;
+      head_next = next;
+      next_valid_next = 1'b0;
+    end
+    if (memory_count != 7'd0 && !next_valid_next) begin
+      if (!head_valid_next) begin
+        head_valid_next = 1'b1;
+        head_next = memory[read_ptr];
+      end else begin
+        next_valid_next = 1'b1;
+        next_next = memory[read_ptr];
+      end
+      take_memory = 1'b1;
+    end
+    if (push) begin
+      if (memory_count == {6'd0, take_memory} && !head_valid_next) begin
+        head_valid_next = 1'b1;
+        head_next = push_entry;
+      end else if (memory_count == {6'd0, take_memory} && !next_valid_next) begin
+        next_valid_next = 1'b1;
+        next_next = push_entry;
+      end else begin
+        write_memory = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      memory_count <= 7'd0;
+    end else begin
+      head_valid <= head_valid_next;
+      next_valid <= next_valid_next;
+      if (take_memory) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      if (write_memory) begin
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      memory_count <= memory_count + {6'd0, write_memory} - {6'd0, take_memory};
+    end
+  end
+
+  // STORAGE
+  // Entries hold no reset; the valid bits and the count qualify them.
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    next <= next_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_memory) begin
+      memory[write_ptr] <= push_entry;
+    end
+  end
+
+  assign next_type = next[TYPE_LSB +: 3];
+  assign count = memory_count + {6'd0, head_valid} + {6'd0, next_valid};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && !head_valid));
+      assert (!(write_memory && memory_count == 7'(DEPTH)));
+    end
+  end
+
+endmodule
