@@ -1,0 +1,183 @@
+PARTITION := spgemm_partition
+TOP := spgemm_top
+BUILD := build
+P := $(BUILD)/$(PARTITION)
+T := $(BUILD)/$(TOP)
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: all ci-flow early early-inputs synth-partition floorplan-partition place-partition \
+	check-partition targets-partition abstract-partition ir-partition equiv-partition synth-top floorplan-top place-top \
+	check-top targets-top FORCE
+.DELETE_ON_ERROR:
+
+all: place-partition place-top
+
+# LIBRARIES
+# Slow corner, RVT first, then LVT and SLVT; the memories' views come last,
+# because the first library sets the time unit.
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+CELL_LIBS_typical := $(subst _SS_,_TT_,$(CELL_LIBS))
+CELL_LIBS_fast := $(subst _SS_,_FF_,$(CELL_LIBS))
+CELL_LIBS_slow := $(CELL_LIBS)
+
+# SOURCES
+# Only committed files are built, packages first.
+PARTITION_FILES := $(shell git ls-files 'rtl/common/*.sv' 'rtl/partition/*.sv')
+TOP_FILES := $(shell git ls-files 'rtl/common/*.sv' 'rtl/top/*.sv')
+PARTITION_RTL ?= rtl/spgemm_pkg.sv $(filter %_pkg.sv,$(PARTITION_FILES)) $(filter-out %_pkg.sv,$(PARTITION_FILES))
+TOP_RTL ?= rtl/spgemm_pkg.sv $(filter %_pkg.sv,$(TOP_FILES)) $(filter-out %_pkg.sv,$(TOP_FILES))
+PARTITION_SDC := constraints/$(PARTITION).func.sdc
+TOP_SDC := constraints/$(TOP).func.sdc
+PARTITION_CONSTRAINTS := $(wildcard constraints/$(PARTITION).*.sdc)
+TOP_CONSTRAINTS := $(wildcard constraints/$(TOP).*.sdc)
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs' contents and settings, and is
+# rewritten only when that changes, so that a stage runs again when what it
+# reads has changed, not when a file was merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# PARTITION
+$(P)/synth/inputs.sha: FORCE
+	$(call stamp,$(PARTITION_RTL) tools/synth.tcl tools/tools.mk $(PARTITION_CONSTRAINTS),$(SYNTH_VERSION) $(CELL_LIBS) $(MACRO_LIBS))
+
+$(P)/synth/synth.v: $(P)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,$(PARTITION),$(PARTITION_RTL),$(PARTITION_SDC),$(CELL_LIBS),$(MACRO_LIBS),$(@D))
+
+$(P)/floorplan/inputs.sha: $(P)/synth/synth.v FORCE
+	$(call stamp,$< flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/floorplan.tcl $(FLOW_LIBRARY) $(PARTITION_CONSTRAINTS) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(P)/floorplan/floorplan.odb: $(P)/floorplan/inputs.sha
+	FLOW_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) FLOW_NETLIST=$(P)/synth/synth.v \
+	FLOW_SDC='$(PARTITION_SDC)' $(call layout,flow/$(PARTITION)/floorplan.tcl,$(@D)/floorplan.log)
+
+$(P)/place/inputs.sha: $(P)/floorplan/floorplan.odb FORCE
+	$(call stamp,$(P)/floorplan/floorplan.def flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/place.tcl flow/$(PARTITION)/scan.tcl $(FLOW_LIBRARY) $(PARTITION_CONSTRAINTS) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(P)/place/place.odb: $(P)/place/inputs.sha
+	FLOW_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) FLOW_FLOORPLAN=$(P)/floorplan/floorplan.odb \
+	FLOW_SDC='$(PARTITION_SDC)' $(call layout,flow/$(PARTITION)/place.tcl,$(@D)/place.log)
+
+$(P)/place/checked: $(P)/place/place.odb $(wildcard flow/check/*.tcl)
+	FLOW_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) FLOW_PLACED=$< FLOW_BLOCK=$(PARTITION) \
+	FLOW_SDC='$(PARTITION_SDC)' $(call layout,flow/check/placed.tcl,$(@D)/checked.log)
+	tail -1 $(@D)/checked.log | tee $@
+
+$(P)/place/targets: $(P)/place/place.odb flow/check/targets.tcl flow/check/targets_$(PARTITION).tcl
+	FLOW_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) FLOW_DEF=$(P)/place/place.def FLOW_BLOCK=$(PARTITION) \
+	$(call layout,flow/check/targets.tcl,$(@D)/targets.log)
+	tail -1 $(@D)/targets.log | tee $@
+
+# Layout view and one timing view a corner, each in a session of its own.
+$(P)/abstract/$(PARTITION).lef: $(P)/place/place.odb flow/$(PARTITION)/abstract.tcl
+	@mkdir -p $(@D)
+	$(foreach corner,typical fast slow,FLOW_LIBS='$(CELL_LIBS_$(corner)) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) \
+	FLOW_PLACED=$< FLOW_CORNER=$(corner) FLOW_SDC='$(PARTITION_SDC)' \
+	$(call layout,flow/$(PARTITION)/abstract.tcl,$(@D)/abstract_$(corner).log) &&) true
+
+# Static drop of the placed partition, fed at its M6 pins alone.
+$(P)/place/ir.rpt: $(P)/place/place.odb flow/$(PARTITION)/ir.tcl
+	FLOW_LIBS='$(CELL_LIBS) $(MACRO_LIBS)' FLOW_RESULTS=$(@D) FLOW_PLACED=$< \
+	FLOW_SDC='$(PARTITION_SDC)' $(call layout,flow/$(PARTITION)/ir.tcl,$(@D)/ir.log)
+	grep -A8 'IR report' $(@D)/ir.log > $@
+
+# The placed netlist, scan held off and the chain outputs taken off, against
+# the RTL.
+$(P)/equiv/passed: $(P)/place/place.odb $(P)/synth/synth.v tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call reference,$(PARTITION),$(PARTITION_RTL),$(MACRO_LIBS),$(@D)/in/ref.v,scan_out)
+	sed -e '/^    scan_out,$$/d' -e '/^ output \[3:0\] scan_out;$$/d' -e '/^ assign scan_out\[/d' $(P)/place/place.v > $(@D)/in/net.v
+	cp -r $(P)/synth/stages $(@D)/in/stages
+	$(call equivalence_job,$(PARTITION),$(CELL_LIBS) $(MACRO_LIBS),clk ring_clk,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0,$(@D)/job.yaml)
+	$(call prove,$(@D),equiv.out)
+	tail -1 $(@D)/equiv.out | tee $@
+
+synth-partition: $(P)/synth/synth.v
+floorplan-partition: $(P)/floorplan/floorplan.odb
+place-partition: $(P)/place/place.odb
+check-partition: $(P)/place/checked
+targets-partition: $(P)/place/targets
+abstract-partition: $(P)/abstract/$(PARTITION).lef
+ir-partition: $(P)/place/ir.rpt
+equiv-partition: $(P)/equiv/passed
+
+# TOP
+# The top reads the placed partition's abstract and timing view.
+PARTITION_VIEWS := $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_slow.lib
+
+$(T)/synth/inputs.sha: $(P)/abstract/$(PARTITION).lef FORCE
+	$(call stamp,$(TOP_RTL) $(P)/abstract/$(PARTITION)_slow.lib tools/synth.tcl tools/tools.mk $(TOP_CONSTRAINTS),$(SYNTH_VERSION) $(CELL_LIBS))
+
+$(T)/synth/synth.v: $(T)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(CELL_LIBS),$(P)/abstract/$(PARTITION)_slow.lib,$(@D))
+
+$(T)/floorplan/inputs.sha: $(T)/synth/synth.v FORCE
+	$(call stamp,$< $(PARTITION_VIEWS) flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl $(FLOW_LIBRARY) $(TOP_CONSTRAINTS) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(T)/floorplan/floorplan.odb: $(T)/floorplan/inputs.sha
+	FLOW_LIBS='$(CELL_LIBS) $(P)/abstract/$(PARTITION)_slow.lib' FLOW_PARTITION_LEF=$(P)/abstract/$(PARTITION).lef \
+	FLOW_RESULTS=$(@D) FLOW_NETLIST=$(T)/synth/synth.v \
+	$(call layout,flow/$(TOP)/floorplan.tcl,$(@D)/floorplan.log)
+
+$(T)/place/inputs.sha: $(T)/floorplan/floorplan.odb FORCE
+	$(call stamp,$(T)/floorplan/floorplan.def $(PARTITION_VIEWS) flow/$(TOP)/setup.tcl flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl $(FLOW_LIBRARY) $(TOP_CONSTRAINTS) tools/tools.mk,$(LAYOUT_VERSION))
+
+$(T)/place/place.odb: $(T)/place/inputs.sha
+	FLOW_LIBS='$(CELL_LIBS) $(P)/abstract/$(PARTITION)_slow.lib' FLOW_PARTITION_LEF=$(P)/abstract/$(PARTITION).lef \
+	FLOW_RESULTS=$(@D) FLOW_FLOORPLAN=$(T)/floorplan/floorplan.odb FLOW_SDC='$(TOP_SDC)' \
+	$(call layout,flow/$(TOP)/place.tcl,$(@D)/place.log)
+
+$(T)/place/checked: $(T)/place/place.odb $(wildcard flow/check/*.tcl)
+	FLOW_LIBS='$(CELL_LIBS) $(P)/abstract/$(PARTITION)_slow.lib' FLOW_PARTITION_LEF=$(P)/abstract/$(PARTITION).lef \
+	FLOW_RESULTS=$(@D) FLOW_PLACED=$< FLOW_BLOCK=$(TOP) FLOW_SDC='$(TOP_SDC)' \
+	$(call layout,flow/check/placed.tcl,$(@D)/checked.log)
+	tail -1 $(@D)/checked.log | tee $@
+
+$(T)/place/targets: $(T)/place/place.odb flow/check/targets.tcl flow/check/targets_$(TOP).tcl
+	FLOW_LIBS='$(CELL_LIBS) $(P)/abstract/$(PARTITION)_slow.lib' FLOW_PARTITION_LEF=$(P)/abstract/$(PARTITION).lef \
+	FLOW_RESULTS=$(@D) FLOW_DEF=$(T)/place/place.def FLOW_BLOCK=$(TOP) \
+	$(call layout,flow/check/targets.tcl,$(@D)/targets.log)
+	tail -1 $(@D)/targets.log | tee $@
+
+synth-top: $(T)/synth/synth.v
+floorplan-top: $(T)/floorplan/floorplan.odb
+place-top: $(T)/place/place.odb
+check-top: $(T)/place/checked
+targets-top: $(T)/place/targets
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to its constraints, a legal
+# layout and the floorplan and scan targets. The equivalence proof of the
+# placed netlist (equiv-partition) runs beside it while it takes longer than
+# the integration budget allows.
+ci-flow: check-partition targets-partition
+
+# EARLY SIGN-OFF
+# Each level's constraints and taps on its placed layout; the top reads the
+# placed partition's views until the routed ones exist.
+$(P)/place/place.def: $(P)/place/place.odb ;
+$(T)/place/place.def: $(T)/place/place.odb ;
+
+early-inputs: $(P)/place/place.def $(T)/place/place.def
+
+early: early-inputs
+	signoff run signoff/$(PARTITION).toml --early $(P)/place/place.def
+	signoff run signoff/$(TOP).toml --early $(T)/place/place.def -D partition=$(P)/abstract
+
+FORCE:

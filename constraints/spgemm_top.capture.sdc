@@ -1,0 +1,55 @@
+# CLOCKS
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# MODE
+# Capture mode: test_mode high, scan_en low, so every register takes clk or
+# ring_clk at speed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# CORE AND RING CROSSINGS
+# The top's ring station passes requests to the core by a request and
+# acknowledge handshake behind two-flop synchronizers, and the held request
+# fields and the read data stay still while the other side samples them.
+# Every path between the two domains is therefore bounded to one core period,
+# and has no hold check.
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 1250 -ignore_clock_latency -from $ring_registers -to $core_registers
+set_false_path -hold -from $ring_registers -to $core_registers
+set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ring_registers
+set_false_path -hold -from $core_registers -to $ring_registers
+
+# RESETS
+# Both resets reach the top's and the partitions' two-flop synchronizers raw.
+# The bound keeps their wires short, and the synchronizer stands in for hold.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# SHIFT CLOCK GATES
+# The divider's gate enable is low from reset on, because it only loads
+# test_mode & scan_en & shift_en, and scan_en is held low here. The gates,
+# the column multiplexers' shift inputs and shift_clk_out then stay low.
+set_case_analysis 0 [get_pins {u_shift_gate*/ENA}]
+
+set port_clock clk
+set axi_input_delay 560
+set axi_output_delay 600
+source constraints/spgemm_top.ports.sdc
+
+# SCAN PORTS
+# Outside shift mode the scan ports carry no tester data, so they keep only
+# 100 ps outside and each path has nearly the whole core period.
+set_input_delay {*}[at_mean_arrival clk] -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival clk] -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]

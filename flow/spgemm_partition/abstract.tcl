@@ -1,0 +1,34 @@
+source flow/spgemm_partition/setup.tcl
+
+read_db $::env(FLOW_PLACED)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# LAYOUT VIEW
+# The top sees M1 to M5 closed over the whole partition, but for the pin
+# depth at the north edge, and M6 closed over the two thirds next to the pin
+# edge. The reserved third stays open but for the supply straps, and the
+# blockage that keeps the partition's own signals out of it is left behind.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set die [$block getDieArea]
+set pin_depth [expr {[$block getDbUnitsPerMicron]}]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - $pin_depth}]
+odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [expr {[$die yMin] + [$die dy] / 3}] [$die xMax] [$die yMax]
+write_abstract_lef $results/$design.lef
+
+# TIMING VIEW
+# One corner a session, so that each view keeps its own clock-to-output.
+set corner $::env(FLOW_CORNER)
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
