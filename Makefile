@@ -11,7 +11,7 @@ export PLATFORM_DIR
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all ci-flow early early-inputs synth-partition floorplan-partition place-partition \
+.PHONY: all ci ci-function ci-early check-divider ci-flow early early-inputs synth-partition floorplan-partition place-partition \
 	check-partition targets-partition abstract-partition ir-partition equiv-partition synth-top floorplan-top place-top \
 	check-top targets-top FORCE
 .DELETE_ON_ERROR:
@@ -181,3 +181,33 @@ early: early-inputs
 	signoff run signoff/$(TOP).toml --early $(T)/place/place.def -D partition=$(P)/abstract
 
 FORCE:
+
+# SHIFT DIVIDER
+# Phase order, spacing, duty and the rest state of the four shift clocks.
+DIVIDER_FILES := rtl/common/spgemm_reset_sync.sv rtl/common/spgemm_clock_gate.sv models/ICGx1_ASAP7_75t_R.v \
+	rtl/top/spgemm_shift_divider.sv tests/divider/shift_divider_tb.sv
+
+$(BUILD)/divider/passed: $(DIVIDER_FILES)
+	@mkdir -p $(@D)
+	realpath $(DIVIDER_FILES) > $(@D)/files.f
+	$(call simulate,$(@D)/files.f,shift_divider_tb,1,$(@D)/divider.log)
+	grep -q '^DIVIDER PASS' $(@D)/divider.log
+	grep '^DIVIDER' $(@D)/divider.log | tee $@
+
+check-divider: $(BUILD)/divider/passed
+
+# CI ENTRY
+# Testbench, mutants and design rules at both levels, the partition through
+# global placement with its checks and equivalence proof, the constraints of
+# both levels in every mode, and the divider's own check.
+CI_ONLY := lock,design,bench,mutants
+
+ci: ci-function ci-flow equiv-partition ci-early check-divider
+
+ci-function:
+	signoff run signoff/$(PARTITION).toml -j 4 --only $(CI_ONLY) --out $(BUILD)/ci/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j 4 --only $(CI_ONLY) --out $(BUILD)/ci/$(TOP)
+
+ci-early: $(P)/place/place.def $(T)/synth/synth.v
+	signoff run signoff/$(PARTITION).toml -j 4 --early $(P)/place/place.def --out $(BUILD)/ci/$(PARTITION).early
+	signoff run signoff/$(TOP).toml -j 4 --early $(T)/synth/synth.v -D partition=$(P)/abstract --out $(BUILD)/ci/$(TOP).early

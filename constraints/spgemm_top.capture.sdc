@@ -20,8 +20,10 @@ set_case_analysis 0 [get_ports scan_en]
 # fields and the read data stay still while the other side samples them.
 # Every path between the two domains is therefore bounded to one core period,
 # and has no hold check.
-set ring_registers [all_registers -clock ring_clk]
-set core_registers [all_registers -clock clk]
+# The partitions count as registers of both clocks, but their ring and link
+# pins never cross domains at the top, so they stay out of these bounds.
+set ring_registers [get_cells [all_registers -clock ring_clk] -filter {ref_name != spgemm_partition}]
+set core_registers [get_cells [all_registers -clock clk] -filter {ref_name != spgemm_partition}]
 set_max_delay 1250 -ignore_clock_latency -from $ring_registers -to $core_registers
 set_false_path -hold -from $ring_registers -to $core_registers
 set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ring_registers
