@@ -666,9 +666,10 @@ A B-row request carries the row number in ``up_data[31:0]``. A result flit
 carries up to two result elements, in column order, element 0 first. Every
 tile ends with one result flit with ``last of tile`` set, which may have no
 valid element, and the last tile of a row sets ``last of row`` on that flit.
-The top buffers four flits of each class for each partition, so each class
-starts with four credits, and ``up_credit[class]`` returns one per flit that
-leaves the top's buffer. B-row requests never wait behind results.
+The top buffers four B-row requests and two result flits for each partition,
+so the request class starts with four credits and the result class with two,
+and ``up_credit[class]`` returns one per flit that leaves the top's buffer.
+B-row requests never wait behind results.
 
 Resource conflicts
 ------------------

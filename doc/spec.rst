@@ -103,7 +103,7 @@ Top units
      - beat queue and serializer, one beat into four 128-bit flits, eight in all
      - at each column
    * - ``up_`` receivers
-     - four flits of each class per partition, eight in all
+     - four request flits and two result flits per partition, eight in all
      - at each column
    * - result writer
      - packs result flits into W beats, writes row lengths, collects B
@@ -335,12 +335,13 @@ halves of those two partitions, which route only to M6, and share that M7 with
 the hub's drops to the south band.
 
 The column logic also needs its area. At each column the two ``up_``
-receivers hold 2 x 4 flits of each class, about 1,340 flops if a request flit
-keeps only its row number. The two ``dn_`` transmitters hold about 1,050 flops
+receivers hold four request flits of 33 bits and two result flits of 137
+bits each, about 810 flops. The two ``dn_`` transmitters hold about 1,050 flops
 for the beats being serialized, and the same again for one queued beat each.
-With the link registers that is about 4,000 scan flops of 0.36 um2 in a spine
-area of 196 x 15 um, about 49% from the flops alone. The first top placement must therefore confirm the spine height at
-the columns as well as at the hub. The flop count also lies above the 16,000
+With the link registers that is about 3,500 scan flops of 0.36 um2 in a
+spine area of 196 x 15 um, about 43% from the flops alone. The first top
+placement must therefore confirm the spine height at the columns as well as
+at the hub. The flop count also lies above the 16,000
 cells estimated for the top.
 
 Power grid and IR drop

@@ -53,7 +53,8 @@ package spgemm_pkg;
   localparam int UP_SIDE_LAST_TILE = 4;
   localparam int UP_SIDE_LAST_ROW = 5;
 
-  localparam int UP_CREDITS = 4;
+  localparam int UP_REQUEST_CREDITS = 4;
+  localparam int UP_RESULT_CREDITS  = 2;
 
   // RING
   localparam int RING_KIND_W = 2;

@@ -95,12 +95,12 @@ module spgemm_ring_controller (
 
   // WAIT FOR A FLIT AT THE RING OUTPUT
   task automatic expect_flit(bit [1:0] kind, bit [7:0] addr, int cycles, output bit found,
-                             output bit [31:0] data);
+                             output bit [31:0] data, input bit [3:0] hop = 4'd0);
     found = 1'b0;
     data = '0;
     for (int n = 0; n < cycles && !found; n++) begin
       foreach (seen[i]) begin
-        if (!found && seen[i].kind == kind && seen[i].addr == addr && seen[i].hop == 0) begin
+        if (!found && seen[i].kind == kind && seen[i].addr == addr && seen[i].hop == hop) begin
           found = 1'b1;
           data = seen[i].data;
           seen.delete(i);

@@ -608,7 +608,8 @@ module spgemm_tb;
     u_ring.flush_seen();
     expect_reg(0, 8'h03, 32'h2, 32'h3, "SEMIRING after a write to hop 15");
 
-    // a second request for a waiting station passes unanswered
+    // a second request for a waiting station passes unanswered, with hop 15
+    // from that station on, so it leaves with hop 15 less the stations after it
     fork
       u_ring.send(2'd0, 4'd0, 8'h00, 32'd0);
       begin
@@ -620,7 +621,7 @@ module spgemm_tb;
     u_ring.expect_flit(2'd2, 8'h00, 1, found, data);
     if (!found || data != TOP_ID)
       fail("ring: first of two back-to-back requests to the top not answered");
-    u_ring.expect_flit(2'd0, 8'h02, 1, found, data);
+    u_ring.expect_flit(2'd0, 8'h02, 1, found, data, 4'd7);
     if (!found)
       fail("ring: second of two back-to-back requests to the top did not pass unanswered");
     fork
@@ -634,7 +635,7 @@ module spgemm_tb;
     u_ring.expect_flit(2'd2, 8'h00, 1, found, data);
     if (!found || data != PART_ID)
       fail("ring: first of two back-to-back requests to partition 4 not answered");
-    u_ring.expect_flit(2'd0, 8'h03, 1, found, data);
+    u_ring.expect_flit(2'd0, 8'h03, 1, found, data, 4'd12);
     if (!found)
       fail("ring: second of two back-to-back requests to partition 4 did not pass unanswered");
     if (u_ring.seen.size() != 0)

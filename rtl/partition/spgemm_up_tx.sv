@@ -109,8 +109,8 @@ module spgemm_up_tx #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 2'b00;
-      credits_request <= 3'(spgemm_pkg::UP_CREDITS);
-      credits_result <= 3'(spgemm_pkg::UP_CREDITS);
+      credits_request <= 3'(spgemm_pkg::UP_REQUEST_CREDITS);
+      credits_result <= 3'(spgemm_pkg::UP_RESULT_CREDITS);
       last_request_lane <= 1'b0;
       last_result_lane <= 1'b0;
     end else begin
@@ -151,8 +151,8 @@ module spgemm_up_tx #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (credits_request <= 3'(spgemm_pkg::UP_CREDITS));
-      assert (credits_result <= 3'(spgemm_pkg::UP_CREDITS));
+      assert (credits_request <= 3'(spgemm_pkg::UP_REQUEST_CREDITS));
+      assert (credits_result <= 3'(spgemm_pkg::UP_RESULT_CREDITS));
     end
   end
 

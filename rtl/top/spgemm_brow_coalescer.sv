@@ -5,8 +5,8 @@ module spgemm_brow_coalescer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [31:0]           b_rows,
-  input  logic [33:0]           b_ptr_base,
 
   // LANE REQUESTS
   input  logic [7:0]            request_valid,
@@ -30,7 +30,7 @@ module spgemm_brow_coalescer
 
   // POINTER READS
   output logic                  bptr_valid,
-  output logic [33:0]           bptr_addr,
+  output logic [OFFSET_W-1:0]   bptr_offset,      // pointer beat
   output logic [FETCH_W-1:0]    bptr_fetch,
   output logic                  bptr_has_lo,
   output logic                  bptr_has_hi,
@@ -44,6 +44,7 @@ module spgemm_brow_coalescer
   output logic [2:0]            bdata_last,
   output logic                  bdata_chunk_last,
   output logic                  bdata_empty,
+  output logic [LANE_COUNT-1:0] bdata_sharers,    // lanes at the offered fetch, for spacing
   input  logic                  bdata_take
 );
 
@@ -104,18 +105,34 @@ module spgemm_brow_coalescer
   logic [LANE_W-1:0]                    leader_next;
   logic                                 leader_next_valid;
   logic [LANE_W-1:0]                    turn;
+  logic [LANE_COUNT-1:0]                same;              // head is the offered fetch
+  logic [LANE_COUNT-1:0]                candidate;
   logic [LANE_COUNT-1:0]                ready_rotated;
   logic [FETCH_W-1:0]                   fetch;
   logic                                 at_first;
   logic                                 at_last;
   logic [28:0]                          beat;
   logic [LANE_COUNT-1:0]                served;
+
+  // Taken beat, acted on a cycle after the take
+  logic                                 taken;
+  logic [FETCH_W-1:0]                   taken_fetch;
+  logic [LANE_COUNT-1:0]                taken_lanes;
+  logic [28:0]                          taken_beat;
+  logic                                 taken_chunk_last;
+  logic                                 taken_empty;
   logic                                 retire;
 
   // Pointer beat
   logic [FETCHES-1:0]                   wants_pointer;
   logic [FETCH_W-1:0]                   pointer_slot;
   logic [3:0]                           pointer_word;
+  logic                                 returned;          // pointer words taken from the beat
+  logic [FETCH_W-1:0]                   returned_fetch;
+  logic                                 returned_has_lo;
+  logic                                 returned_has_hi;
+  logic                                 returned_error;
+  logic                                 words_clk;
   logic [31:0]                          lo_word;
   logic [31:0]                          hi_word;
   logic [31:0]                          lo_value;
@@ -136,7 +153,7 @@ module spgemm_brow_coalescer
                    : lane_at_last[l] ? {1'b0, fetch_last[head[l]][2:0]} + 4'd1
                    : 4'd8;
     assign ready[l] = head_known[l] & (head_empty[l] | (credit[l] >= {5'd0, need[l]}));
-    assign room[l] = (credit[l] >= 9'd8);
+    assign room[l] = (credit[l] >= 9'd8) & ~(taken & taken_lanes[l]);
   end
 
   // INTAKE
@@ -189,7 +206,8 @@ module spgemm_brow_coalescer
 
   for (genvar s = 0; s < FETCHES; s++) begin : g_match
     assign match[s] = fetch_valid[s] & ~fetch_started[s] & (fetch_row[s] == intake_row)
-                    & ~fetch_lanes[s][intake_lane] & ~(bdata_take & (fetch == FETCH_W'(s)))
+                    & ~fetch_lanes[s][intake_lane]
+                    & ~(leader_valid & (fetch == FETCH_W'(s))) & ~(taken & (taken_fetch == FETCH_W'(s)))
                     & room[intake_lane] & ((fetch_lanes[s] & ~room) == '0);
   end
 
@@ -214,10 +232,20 @@ module spgemm_brow_coalescer
   assign place_slot = join_found ? join_slot : alloc_slot;
 
   // ELEMENT BEAT
-  // A leader lane is chosen a cycle ahead. The beat goes to every lane that
-  // has this fetch at the head of its order, has room and is at the same beat;
-  // a lane left behind gets its own read of the beat later.
-  assign ready_rotated = (ready >> turn) | (ready << (LANE_COUNT - 32'(turn)));
+  // A leader lane is chosen a cycle ahead, so the offer to the read arbiter
+  // is a register, and a take is acted on in the next cycle. The beat goes to
+  // every lane that has this fetch at the head of its order, has room and is
+  // at the same beat; a lane left behind gets its own read of the beat later.
+  // A take changes only the state of the lanes it serves, so the lanes at
+  // the offered fetch and the lanes of a take still to be acted on sit out
+  // the choice, and a lane that was ready when chosen is still ready when it
+  // leads. For the same reason no request joins either fetch meanwhile.
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_same
+    assign same[l] = (lane_count[l] != 4'd0) & (head[l] == fetch);
+  end
+
+  assign candidate = ready & ~(leader_valid ? same : '0) & ~(taken ? taken_lanes : '0);
+  assign ready_rotated = (candidate >> turn) | (candidate << (LANE_COUNT - 32'(turn)));
 
   always_comb begin
     leader_next_valid = 1'b0;
@@ -238,7 +266,7 @@ module spgemm_brow_coalescer
     end else begin
       leader_valid <= leader_next_valid;
       leader <= leader_next;
-      if (bdata_take) begin
+      if (leader_valid) begin
         turn <= LANE_W'((32'(leader) + 1) % LANE_COUNT);
       end
     end
@@ -254,14 +282,33 @@ module spgemm_brow_coalescer
                      & (fetch_empty[fetch] | ((lane_first[l] == at_first) & (at_first | (lane_beat[l] == beat))));
   end
 
-  assign bdata_valid = leader_valid & ready[leader];
+  assign bdata_valid = leader_valid;
   assign bdata_beat = beat;
   assign bdata_lanes = served;
   assign bdata_empty = fetch_empty[fetch];
   assign bdata_first = (bdata_empty || !at_first) ? 3'd0 : fetch_start[fetch][2:0];
   assign bdata_last = bdata_empty ? 3'd0 : at_last ? fetch_last[fetch][2:0] : 3'd7;
   assign bdata_chunk_last = bdata_empty | at_last;
-  assign retire = bdata_chunk_last & ((fetch_lanes[fetch] & ~served) == '0);
+  assign bdata_sharers = leader_valid ? same : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= bdata_take;
+    end
+  end
+
+  // Taken beat fields hold no reset; taken qualifies them.
+  always_ff @(posedge clk) begin
+    taken_fetch <= fetch;
+    taken_lanes <= served;
+    taken_beat <= beat;
+    taken_chunk_last <= bdata_chunk_last;
+    taken_empty <= bdata_empty;
+  end
+
+  assign retire = taken_chunk_last & ((fetch_lanes[taken_fetch] & ~taken_lanes) == '0);
 
   // POINTER READ
   // B.ptr[k+1] sits in the next beat when k is the last word of its beat.
@@ -282,16 +329,44 @@ module spgemm_brow_coalescer
   assign bptr_fetch = pointer_slot;
   assign bptr_has_lo = fetch_todo[pointer_slot][0];
   assign bptr_has_hi = ~fetch_todo[pointer_slot][0] | (fetch_row[pointer_slot][3:0] != 4'hF);
-  assign bptr_addr = b_ptr_base + {6'd0, fetch_row[pointer_slot][31:4]} + {33'd0, ~fetch_todo[pointer_slot][0]};
+  assign bptr_offset = {1'b0, fetch_row[pointer_slot][31:4]} + {28'd0, ~fetch_todo[pointer_slot][0]};
 
   // POINTER RETURN
   // Errored or decreasing pointers make the row empty.
+  // The two words are taken from the beat in its cycle and checked in the next.
   assign pointer_word = fetch_row[pointer_fetch][3:0];
-  assign lo_word = beat_data[{pointer_word, 5'd0} +: 32];
-  assign hi_word = beat_data[{pointer_word + 4'd1, 5'd0} +: 32];
-  assign lo_value = pointer_has_lo ? lo_word : fetch_start[pointer_fetch];
-  assign lo_error = pointer_has_lo ? pointer_error : fetch_lo_error[pointer_fetch];
-  assign bad_pair = lo_error | pointer_error | (hi_word <= lo_value);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= pointer_b;
+    end
+  end
+
+  // Returned words hold no reset; returned qualifies them.
+  always_ff @(posedge clk) begin
+    returned_fetch <= pointer_fetch;
+    returned_has_lo <= pointer_has_lo;
+    returned_has_hi <= pointer_has_hi;
+    returned_error <= pointer_error;
+  end
+
+  spgemm_clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (pointer_b),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    lo_word <= beat_data[{pointer_word, 5'd0} +: 32];
+    hi_word <= beat_data[{pointer_word + 4'd1, 5'd0} +: 32];
+  end
+
+  assign lo_value = returned_has_lo ? lo_word : fetch_start[returned_fetch];
+  assign lo_error = returned_has_lo ? returned_error : fetch_lo_error[returned_fetch];
+  assign bad_pair = lo_error | returned_error | (hi_word <= lo_value);
   assign last_value = hi_word - 32'd1;
   assign length = hi_word[3:0] - lo_value[3:0];
   assign single = (lo_value[31:3] == last_value[31:3]);
@@ -305,13 +380,13 @@ module spgemm_brow_coalescer
       fetch_known <= '0;
       fetch_started <= '0;
     end else begin
-      if (bdata_take) begin
-        fetch_started[fetch] <= 1'b1;
-        if (bdata_chunk_last) begin
-          fetch_lanes[fetch] <= fetch_lanes[fetch] & ~served;
+      if (taken) begin
+        fetch_started[taken_fetch] <= 1'b1;
+        if (taken_chunk_last) begin
+          fetch_lanes[taken_fetch] <= fetch_lanes[taken_fetch] & ~taken_lanes;
         end
         if (retire) begin
-          fetch_valid[fetch] <= 1'b0;
+          fetch_valid[taken_fetch] <= 1'b0;
         end
       end
       if (bptr_take) begin
@@ -321,8 +396,8 @@ module spgemm_brow_coalescer
           fetch_todo[pointer_slot][1] <= 1'b0;
         end
       end
-      if (pointer_b && pointer_has_hi) begin
-        fetch_known[pointer_fetch] <= 1'b1;
+      if (returned && returned_has_hi) begin
+        fetch_known[returned_fetch] <= 1'b1;
       end
       if (place) begin
         if (join_found) begin
@@ -338,24 +413,71 @@ module spgemm_brow_coalescer
     end
   end
 
-  // Fetch rows and pointers hold no reset; the valid bits qualify them.
+  // Fetch rows and pointers hold no reset; the valid bits qualify them. The
+  // wide fields have clock gates in place of load multiplexers.
   always_ff @(posedge clk) begin
-    if (pointer_b) begin
-      if (pointer_has_hi) begin
-        fetch_empty[pointer_fetch] <= bad_pair;
-        fetch_start[pointer_fetch] <= lo_value;
-        fetch_last[pointer_fetch] <= last_value;
-        fetch_single[pointer_fetch] <= single;
-        fetch_first_count[pointer_fetch] <= single ? length : 4'd8 - {1'b0, lo_value[2:0]};
+    if (returned) begin
+      if (returned_has_hi) begin
+        fetch_empty[returned_fetch] <= bad_pair;
       end else begin
-        fetch_start[pointer_fetch] <= lo_word;
-        fetch_lo_error[pointer_fetch] <= pointer_error;
+        fetch_lo_error[returned_fetch] <= returned_error;
       end
     end
     if (place && !join_found) begin
-      fetch_row[alloc_slot] <= intake_row;
       fetch_empty[alloc_slot] <= intake_empty_row;
     end
+  end
+
+  for (genvar f = 0; f < FETCHES; f++) begin : g_fetch
+    logic        row_clk;
+    logic        start_clk;
+    logic        last_clk;
+    logic [31:0] row_q;
+    logic [31:0] start_q;
+    logic [31:0] last_q;
+    logic        single_q;
+    logic [3:0]  first_count_q;
+
+    spgemm_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (place & ~join_found & (alloc_slot == FETCH_W'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    spgemm_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (returned & returned_has_lo & (returned_fetch == FETCH_W'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    spgemm_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (returned & returned_has_hi & (returned_fetch == FETCH_W'(f))),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= intake_row;
+    end
+
+    always_ff @(posedge start_clk) begin
+      start_q <= lo_word;
+    end
+
+    always_ff @(posedge last_clk) begin
+      last_q <= last_value;
+      single_q <= single;
+      first_count_q <= single ? length : 4'd8 - {1'b0, lo_value[2:0]};
+    end
+
+    assign fetch_row[f] = row_q;
+    assign fetch_start[f] = start_q;
+    assign fetch_last[f] = last_q;
+    assign fetch_single[f] = single_q;
+    assign fetch_first_count[f] = first_count_q;
   end
 
   // LANE ORDER
@@ -371,7 +493,7 @@ module spgemm_brow_coalescer
         logic push;
         logic pop;
         push = place && (intake_lane == LANE_W'(l));
-        pop = bdata_take && served[l] && bdata_chunk_last;
+        pop = taken && taken_lanes[l] && taken_chunk_last;
         if (push) begin
           lane_write[l] <= lane_write[l] + 3'd1;
         end
@@ -379,9 +501,9 @@ module spgemm_brow_coalescer
           lane_read[l] <= lane_read[l] + 3'd1;
         end
         lane_count[l] <= lane_count[l] + {3'd0, push} - {3'd0, pop};
-        if (bdata_take && served[l]) begin
-          lane_first[l] <= bdata_chunk_last;
-          lane_at_last[l] <= (beat + 29'd1 == fetch_last[fetch][31:3]);
+        if (taken && taken_lanes[l]) begin
+          lane_first[l] <= taken_chunk_last;
+          lane_at_last[l] <= (taken_beat + 29'd1 == fetch_last[taken_fetch][31:3]);
         end
       end
     end
@@ -392,10 +514,25 @@ module spgemm_brow_coalescer
       if (place && intake_lane == LANE_W'(l)) begin
         lane_queue[l][lane_write[l]] <= place_slot;
       end
-      if (bdata_take && served[l]) begin
-        lane_beat[l] <= beat + 29'd1;
-      end
     end
+  end
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_beat
+    logic        beat_clk;
+    logic [28:0] beat_q;
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (taken & taken_lanes[l]),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_q <= taken_beat + 29'd1;
+    end
+
+    assign lane_beat[l] = beat_q;
   end
 
   // B FIFO CREDITS
@@ -409,7 +546,7 @@ module spgemm_brow_coalescer
       credit_return_q <= credit_return;
       for (int l = 0; l < LANE_COUNT; l++) begin
         credit[l] <= credit[l]
-                   - ((bdata_take && served[l] && !bdata_empty) ? {5'd0, need[l]} : 9'd0)
+                   - ((taken && taken_lanes[l] && !taken_empty) ? {5'd0, need[l]} : 9'd0)
                    + {8'd0, credit_return_q[l]}
                    + ((refund_valid && refund_lanes[l]) ? {5'd0, refund_count} : 9'd0);
       end
@@ -424,6 +561,7 @@ module spgemm_brow_coalescer
         assert (lane_count[l] <= 4'(B_REQUESTS));
       end
       assert (!(bdata_take && !bdata_valid));
+      assert (!(leader_valid && !ready[leader]));
       assert (!(pointer_b && !fetch_valid[pointer_fetch]));
       assert (!(intake_valid && !place && lane_count[intake_lane] == 4'(B_REQUESTS)));
       assert (LANES == 2 || request_valid == 8'd0 || (request_lane & request_valid) == 8'd0);

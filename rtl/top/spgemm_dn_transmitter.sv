@@ -5,6 +5,7 @@ module spgemm_dn_transmitter
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // R REGISTER COPY
   input  logic             beat_go,
@@ -30,14 +31,22 @@ module spgemm_dn_transmitter
   output logic [LANES-1:0] a_credit_return
 );
 
+  // The first flit of a beat goes into the output register as the beat
+  // arrives, and waits there for a credit, so with one lane the queue keeps
+  // flits 1 to 3 only. A beat for two lanes sends its flits twice and keeps all four.
+  localparam int QUEUE_FLITS = (LANES == 2) ? 4 : 3;
+  localparam int QUEUE_BASE  = 4 - QUEUE_FLITS;
+
   // Beat queue
   logic                  queue_valid;
-  logic [511:0]          queue_data;
+  logic [QUEUE_FLITS*128-1:0] queue_data;
   logic [2:0]            queue_kind;
   logic [7:0]            queue_slot_valid;
   logic [1:0]            queue_final;
   logic                  queue_chunk_last;
   logic [LANES-1:0][3:0] queue_left;       // flits still to send, per lane
+  logic [3:0][127:0]     queue_flit;       // by flit index
+  logic                  queue_clk;
 
   logic [7:0]            credit_in;
   logic [LANES-1:0][2:0] credit;
@@ -56,9 +65,12 @@ module spgemm_dn_transmitter
   logic [1:0]            flit;
   logic [127:0]          flit_data;
   logic                  beat_finished;
+  logic                  held;             // output register holds the next flit, unsent
+  logic                  data_load;
+  logic                  data_clk;
+  logic [127:0]          dn_data_n;
 
   // SOURCE
-  // A new beat sends its first flit straight from the R register copy.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       left[l] = beat_go ? (beat_lanes[l] ? beat_send : 4'd0)
@@ -103,18 +115,17 @@ module spgemm_dn_transmitter
 
   assign beat_finished = (beat_go | queue_valid) & (left_after == '0);
 
-  // Both lanes of one beat see the same flits, so the first flit of a new beat is beat_first.
-  assign flit_data = beat_go ? beat_data[{beat_first, 7'd0} +: 128] : queue_data[{flit, 7'd0} +: 128];
-
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_valid <= 1'b0;
       dn_side <= 8'd0;
       done <= 1'b0;
+      held <= 1'b0;
     end else begin
       dn_valid <= send;
       done <= beat_finished;
+      held <= (beat_go | held) & ~send;
       if (send) begin
         dn_side[2:0] <= kind;
         dn_side[DN_SIDE_LANE] <= lane;
@@ -125,22 +136,50 @@ module spgemm_dn_transmitter
     end
   end
 
-  // Flit data and the queued beat hold no reset; valid bits qualify them.
-  always_ff @(posedge clk) begin
-    if (send) begin
-      dn_data <= flit_data;
+  // Both lanes of one beat see the same flits, so the first flit of a new
+  // beat is beat_first. A held flit is sent as it stands.
+  for (genvar f = 0; f < 4; f++) begin : g_flit
+    if (f < QUEUE_BASE) begin : g_unused
+      assign queue_flit[f] = queue_data[127:0];
+    end else begin : g_kept
+      assign queue_flit[f] = queue_data[(f - QUEUE_BASE) * 128 +: 128];
     end
   end
 
+  assign flit_data = beat_go ? beat_data[{beat_first, 7'd0} +: 128] : queue_flit[flit];
+  assign data_load = beat_go | (send & ~held);
+
+  spgemm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Flit data and the queued beat hold no reset; valid bits qualify them.
+  // The kit's flip-flops have only an inverted output and synthesis keeps
+  // each register's polarity, so the output register holds the complement
+  // and the link pins take the flip-flop outputs without an inverter a bit.
+  always_ff @(posedge data_clk) begin
+    dn_data_n <= ~flit_data;
+  end
+
+  assign dn_data = ~dn_data_n;
+
   // BEAT QUEUE
-  always_ff @(posedge clk) begin
-    if (beat_go) begin
-      queue_data <= beat_data;
-      queue_kind <= beat_kind;
-      queue_slot_valid <= beat_slot_valid;
-      queue_final <= beat_final;
-      queue_chunk_last <= beat_chunk_last;
-    end
+  spgemm_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (beat_go),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data <= beat_data[511 -: QUEUE_FLITS*128];
+    queue_kind <= beat_kind;
+    queue_slot_valid <= beat_slot_valid;
+    queue_final <= beat_final;
+    queue_chunk_last <= beat_chunk_last;
   end
 
   always_ff @(posedge clk) begin
@@ -178,6 +217,7 @@ module spgemm_dn_transmitter
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(beat_go && queue_valid));
+      assert (!(send && !beat_go && !held && 32'(flit) < QUEUE_BASE));
       for (int l = 0; l < LANES; l++) begin
         assert (credit[l] <= 3'(RX_FLITS));
       end

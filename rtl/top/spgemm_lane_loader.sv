@@ -4,12 +4,12 @@ module spgemm_lane_loader
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ROW ASSIGNMENT
   input  logic        assign_valid,
   input  logic [31:0] assign_m_start,
   input  logic [31:0] assign_m_end,
-  input  logic [31:0] row_m_end,      // end of the row being loaded, from the row queue
   input  logic [31:0] assign_a_start,
   input  logic [31:0] assign_a_end,
   output logic        idle,
@@ -20,7 +20,6 @@ module spgemm_lane_loader
 
   // NEXT BEAT
   output logic        beat_valid,
-  output logic        beat_is_a,
   output logic [28:0] beat_offset,    // element index of the beat over 8
   output logic [2:0]  beat_first,
   output logic [2:0]  beat_last,
@@ -29,18 +28,23 @@ module spgemm_lane_loader
   input  logic        beat_take
 );
 
-  localparam logic [1:0] PHASE_IDLE = 2'd0;
-  localparam logic [1:0] PHASE_MASK = 2'd1;
-  localparam logic [1:0] PHASE_A    = 2'd2;
+  localparam logic [1:0] PHASE_IDLE  = 2'd0;
+  localparam logic [1:0] PHASE_MASK  = 2'd1;
+  localparam logic [1:0] PHASE_A     = 2'd2;
+  localparam logic [1:0] PHASE_SETUP = 2'd3;   // next chunk from the cursor
 
   logic [1:0]  phase;
+  logic        setup_mask;     // the chunk being set up is a mask tile
   logic [31:0] cursor;
   logic [8:0]  remaining;      // elements left in the chunk, 1 to 256
   logic [2:0]  kind;
   logic        started;
+  logic        more_tiles;     // the row has a mask tile after this one
+  logic        taken;          // the offered beat was taken in the last cycle
   logic [31:0] m_next;         // first mask entry of the next tile
   logic [31:0] a_start;
   logic [31:0] a_end;
+  logic [31:0] m_end;
   logic [1:0]  mask_credit;
   logic [1:0]  a_credit;
   logic        mask_return_q;  // registered again at the spine centre
@@ -52,102 +56,121 @@ module spgemm_lane_loader
   logic        spend_mask;
   logic        spend_a;
   logic [31:0] beat_end;
+  logic        a_load;
+  logic        a_clk;           // row bounds
+  logic        m_next_load;
+  logic        m_next_clk;
 
-  // Next chunk
-  logic        setup;
-  logic [1:0]  setup_phase;
-  logic [31:0] setup_start;
+  // Chunk setup
   logic [31:0] setup_end;
   logic [31:0] setup_length;
   logic        setup_whole;
-  logic [31:0] setup_m_next;
 
   // BEAT
+  // A take is registered here and acted on in the next cycle, in which the
+  // lane offers no beat.
   assign room = 4'd8 - {1'b0, cursor[2:0]};
   assign count = (remaining < {5'd0, room}) ? remaining[3:0] : room;
   assign beat_chunk_last = (remaining <= {5'd0, room});
   assign beat_first = cursor[2:0];
   assign beat_last = cursor[2:0] + count[2:0] - 3'd1;
   assign beat_offset = cursor[31:3];
-  assign beat_is_a = (phase == PHASE_A);
   assign beat_kind = kind;
   assign beat_end = cursor + {28'd0, count};
-  assign has_credit = beat_is_a ? (a_credit != 2'd0) : (mask_credit != 2'd0);
-  assign beat_valid = (phase != PHASE_IDLE) & (started | has_credit);
+  assign has_credit = (phase == PHASE_A) ? (a_credit != 2'd0) : (mask_credit != 2'd0);
+  assign beat_valid = ((phase == PHASE_MASK) | (phase == PHASE_A)) & ~taken & (started | has_credit);
   assign idle = (phase == PHASE_IDLE);
 
-  assign spend_mask = beat_take & ~started & (phase == PHASE_MASK);
-  assign spend_a = beat_take & ~started & (phase == PHASE_A);
+  assign spend_mask = taken & ~started & (phase == PHASE_MASK);
+  assign spend_a = taken & ~started & (phase == PHASE_A);
 
-  // CHUNK SEQUENCE
-  // A tile is its mask chunk followed by every A segment of the row.
-  always_comb begin
-    setup = 1'b0;
-    setup_phase = PHASE_IDLE;
-    setup_start = assign_m_start;
-    setup_end = assign_m_end;
-    setup_m_next = m_next;
-    if (assign_valid) begin
-      setup = 1'b1;
-      setup_phase = PHASE_MASK;
-    end else if (beat_take && beat_chunk_last) begin
-      setup = 1'b1;
-      if (phase == PHASE_MASK) begin
-        setup_phase = PHASE_A;
-        setup_start = a_start;
-        setup_end = a_end;
-        setup_m_next = beat_end;
-      end else if (beat_end != a_end) begin
-        setup_phase = PHASE_A;
-        setup_start = beat_end;
-        setup_end = a_end;
-      end else if (m_next != row_m_end) begin
-        setup_phase = PHASE_MASK;
-        setup_start = m_next;
-        setup_end = row_m_end;
-      end else begin
-        setup_phase = PHASE_IDLE;
-      end
-    end
-  end
-
-  assign setup_length = setup_end - setup_start;
+  // CHUNK SETUP
+  // Every chunk starts at the cursor. A tile is its mask chunk followed by
+  // every A segment of the row; a chunk over 256 entries continues in the next.
+  assign setup_end = setup_mask ? m_end : a_end;
+  assign setup_length = setup_end - cursor;
   assign setup_whole = (setup_length <= 32'd256);
 
   // STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
+      setup_mask <= 1'b0;
       remaining <= 9'd0;
       kind <= 3'd0;
       started <= 1'b0;
-    end else if (setup) begin
-      phase <= setup_phase;
-      remaining <= setup_whole ? setup_length[8:0] : 9'd256;
-      started <= 1'b0;
-      if (setup_phase == PHASE_MASK) begin
-        kind <= setup_whole ? DN_MASK_LAST : DN_MASK;
-      end else begin
-        kind <= setup_whole ? DN_A_LAST : DN_A;
+      more_tiles <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      taken <= beat_take;
+      if (assign_valid) begin
+        phase <= PHASE_SETUP;
+        setup_mask <= 1'b1;
+      end else if (phase == PHASE_SETUP) begin
+        phase <= setup_mask ? PHASE_MASK : PHASE_A;
+        remaining <= setup_whole ? setup_length[8:0] : 9'd256;
+        started <= 1'b0;
+        if (setup_mask) begin
+          kind <= setup_whole ? DN_MASK_LAST : DN_MASK;
+          more_tiles <= ~setup_whole;
+        end else begin
+          kind <= setup_whole ? DN_A_LAST : DN_A;
+        end
+      end else if (taken) begin
+        remaining <= remaining - {5'd0, count};
+        started <= 1'b1;
+        if (beat_chunk_last) begin
+          if (phase == PHASE_MASK || kind == DN_A || more_tiles) begin
+            phase <= PHASE_SETUP;
+            setup_mask <= (phase == PHASE_A) & (kind == DN_A_LAST);
+          end else begin
+            phase <= PHASE_IDLE;
+          end
+        end
       end
-    end else if (beat_take) begin
-      remaining <= remaining - {5'd0, count};
-      started <= 1'b1;
     end
   end
 
   // Row positions hold no reset; the phase qualifies them.
   always_ff @(posedge clk) begin
     if (assign_valid) begin
-      a_start <= assign_a_start;
-      a_end <= assign_a_end;
+      cursor <= assign_m_start;
+    end else if (taken) begin
+      if (beat_chunk_last && phase == PHASE_MASK) begin
+        cursor <= a_start;
+      end else if (beat_chunk_last && kind == DN_A_LAST) begin
+        cursor <= m_next;
+      end else begin
+        cursor <= beat_end;
+      end
     end
-    if (setup) begin
-      cursor <= setup_start;
-      m_next <= setup_m_next;
-    end else if (beat_take) begin
-      cursor <= beat_end;
-    end
+  end
+
+  assign a_load = assign_valid;
+  assign m_next_load = taken & beat_chunk_last & (phase == PHASE_MASK);
+
+  spgemm_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (a_load),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  spgemm_clock_gate u_m_next_gate (
+    .clk         (clk),
+    .enable      (m_next_load),
+    .test_enable (scan_en),
+    .gated_clk   (m_next_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_start <= assign_a_start;
+    a_end <= assign_a_end;
+    m_end <= assign_m_end;
+  end
+
+  always_ff @(posedge m_next_clk) begin
+    m_next <= beat_end;
   end
 
   // CREDITS
@@ -172,6 +195,7 @@ module spgemm_lane_loader
       assert (a_credit <= 2'(LIST_BUFFERS));
       assert (!(assign_valid && phase != PHASE_IDLE));
       assert (!(beat_take && !beat_valid));
+      assert (!(taken && phase != PHASE_MASK && phase != PHASE_A));
     end
   end
 

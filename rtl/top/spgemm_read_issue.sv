@@ -1,26 +1,24 @@
 // Read arbitration, AR issue and the queue of issued reads.
 module spgemm_read_issue
-  import spgemm_pkg::*;
   import spgemm_top_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 62
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,          // job start, sends the configuration first
-  input  logic [33:0]       a_elem_base,
-  input  logic [33:0]       m_elem_base,
-  input  logic [33:0]       b_elem_base,
+  input  logic [5:0][33:0]  read_bases,     // by base code
 
   // SEQUENCER POINTERS
   input  logic              seq_valid,
   input  logic              seq_is_m,
-  input  logic [33:0]       seq_addr,
+  input  logic [27:0]       seq_offset,
   output logic              seq_take,
 
   // B ROW POINTERS
   input  logic              bptr_valid,
-  input  logic [33:0]       bptr_addr,
+  input  logic [OFFSET_W-1:0] bptr_offset,
   input  logic [FETCH_W-1:0] bptr_fetch,
   input  logic              bptr_has_lo,
   input  logic              bptr_has_hi,
@@ -34,11 +32,11 @@ module spgemm_read_issue
   input  logic [2:0]        bdata_last,
   input  logic              bdata_chunk_last,
   input  logic              bdata_empty,
+  input  logic [LANE_COUNT-1:0] bdata_sharers,
   output logic              bdata_take,
 
   // MASK AND A ELEMENTS
   input  logic [LANE_COUNT-1:0]       list_valid,
-  input  logic [LANE_COUNT-1:0]       list_is_a,
   input  logic [LANE_COUNT-1:0][28:0] list_beat,
   input  logic [LANE_COUNT-1:0][2:0]  list_first,
   input  logic [LANE_COUNT-1:0][2:0]  list_last,
@@ -56,7 +54,7 @@ module spgemm_read_issue
   output logic              queue_head_valid,
   output logic [ENTRY_W-1:0] queue_head,
   output logic              queue_next_valid,
-  output logic [2:0]        queue_next_type
+  output logic [TYPE_W-1:0] queue_next_type
 );
 
   localparam int QUEUE_TOTAL = QUEUE_DEPTH + 2;
@@ -67,23 +65,28 @@ module spgemm_read_issue
   // Issue stage
   logic              issue_valid;
   logic              issue_real;       // goes out on AR
-  logic [2:0]        issue_type;
+  logic [TYPE_W-1:0] issue_type;
   logic [LANE_COUNT-1:0] issue_lanes;
-  logic [2:0]        issue_kind;
   logic [2:0]        issue_first;
   logic [2:0]        issue_last;
   logic              issue_chunk_last;
-  logic [33:0]       issue_base;
-  logic [28:0]       issue_offset;
+  logic [OFFSET_W-1:0] issue_offset;
   logic [33:0]       issue_addr;
   logic [ENTRY_W-1:0] issue_entry;
 
-  // Address FIFO, entry 0 drives the port
-  logic [AR_DEPTH-1:0] ar_valid;
-  logic [33:0]         ar_addr [AR_DEPTH];
-  logic [1:0]          ar_count;
-  logic                ar_pop;
+  // Address FIFO
+  logic                ar_valid;
+  logic                ar_free;
+  logic                ar_load;
   logic                ar_push;
+  logic                ar_clk;
+  logic [1:0][33:0]    spare_addr;
+  logic                spare_write;
+  logic                spare_read;
+  logic [1:0]          spare_count;
+  logic                spare_push;
+  logic                spare_pop;
+  logic [1:0]          ar_count;
 
   logic [6:0]        queue_count;
   logic              queue_room;
@@ -123,7 +126,7 @@ module spgemm_read_issue
   end
   for (genvar p = 0; p < 8; p++) begin : g_part_cool
     assign part_cool[p] = (part_wait[p] == 3'd0);
-    assign bdata_parts[p] = (bdata_lanes[p*LANES +: LANES] != '0);
+    assign bdata_parts[p] = (bdata_sharers[p*LANES +: LANES] != '0);
     assign grant_parts[p] = (grant_lanes[p*LANES +: LANES] != '0);
     assign grant_both[p] = (grant_lanes[p*LANES +: LANES] == '1) & (LANES == 2);
   end
@@ -138,7 +141,7 @@ module spgemm_read_issue
     assign data_cool[l] = lane_cool[l] & part_cool[l/LANES];
   end
   assign data_ok[LANE_COUNT] = bdata_valid & (bdata_empty ? queue_room : read_room) & ~config_pending;
-  assign data_cool[LANE_COUNT] = ((bdata_lanes & ~lane_cool) == '0) & ((bdata_parts & ~part_cool) == 8'd0);
+  assign data_cool[LANE_COUNT] = ((bdata_sharers & ~lane_cool) == '0) & ((bdata_parts & ~part_cool) == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,102 +221,124 @@ module spgemm_read_issue
   // Stage fields hold no reset; issue_valid qualifies them.
   always_ff @(posedge clk) begin
     issue_real <= 1'b1;
-    issue_kind <= 3'd0;
     issue_first <= 3'd0;
     issue_last <= 3'd0;
     issue_chunk_last <= 1'b0;
-    issue_offset <= 29'd0;
     if (config_take) begin
       issue_type <= READ_CONFIG;
       issue_real <= 1'b0;
       issue_lanes <= '1;
-      issue_kind <= DN_CONFIG;
       issue_chunk_last <= 1'b1;
-      issue_base <= 34'd0;
+      issue_offset <= '0;
     end else if (seq_take) begin
       issue_type <= seq_is_m ? READ_PTR_M : READ_PTR_A;
       issue_lanes <= '0;
-      issue_base <= seq_addr;
+      issue_offset <= {1'b0, seq_offset};
     end else if (bptr_take) begin
       issue_type <= READ_PTR_B;
       issue_lanes <= LANE_COUNT'({bptr_has_hi, bptr_has_lo, bptr_fetch});
-      issue_base <= bptr_addr;
+      issue_offset <= bptr_offset;
     end else if (bdata_take) begin
       issue_type <= bdata_empty ? READ_EMPTY : READ_BROW;
       issue_real <= ~bdata_empty;
       issue_lanes <= bdata_lanes;
-      issue_kind <= DN_B;
       issue_first <= bdata_first;
       issue_last <= bdata_last;
       issue_chunk_last <= bdata_chunk_last;
-      issue_base <= b_elem_base;
       issue_offset <= bdata_beat;
     end else begin
-      issue_type <= READ_LIST;
+      issue_type <= READ_LIST | {1'b0, list_kind[grant_lane]};
       issue_lanes <= data_grant[LANE_COUNT-1:0];
-      issue_kind <= list_kind[grant_lane];
       issue_first <= list_first[grant_lane];
       issue_last <= list_last[grant_lane];
       issue_chunk_last <= list_chunk_last[grant_lane];
-      issue_base <= list_is_a[grant_lane] ? a_elem_base : m_elem_base;
       issue_offset <= list_beat[grant_lane];
     end
   end
 
-  assign issue_addr = issue_base + {5'd0, issue_offset};
+  // The job's bases stay still while it runs, so the base is chosen after the stage register.
+  assign issue_addr = read_bases[read_base(issue_type)] + {5'd0, issue_offset};
 
   always_comb begin
     issue_entry = '0;
-    issue_entry[ENTRY_ADDR +: 34] = issue_addr;
-    issue_entry[ENTRY_TYPE +: 3] = issue_type;
+    issue_entry[ENTRY_OFFSET +: OFFSET_W] = issue_offset;
+    issue_entry[ENTRY_TYPE +: TYPE_W] = issue_type;
     issue_entry[ENTRY_LANES +: LANE_COUNT] = issue_lanes;
-    issue_entry[ENTRY_KIND +: 3] = issue_kind;
     issue_entry[ENTRY_FIRST +: 3] = issue_first;
     issue_entry[ENTRY_LAST +: 3] = issue_last;
     issue_entry[ENTRY_CHUNK] = issue_chunk_last;
   end
 
   // AR FIFO
-  assign ar_pop = ar_valid[0] & axi_arready;
+  // An output register with two spare entries behind it. Only the register's
+  // load and the spare count depend on arready, which comes late from the port.
   assign ar_push = issue_valid & issue_real;
-  assign ar_count = {1'b0, ar_valid[0]} + {1'b0, ar_valid[1]} + {1'b0, ar_valid[2]};
+  assign ar_free = ~ar_valid | axi_arready;
+  assign ar_load = ar_free & ((spare_count != 2'd0) | ar_push);
+  assign spare_push = ar_push & ~(ar_free & (spare_count == 2'd0));
+  assign spare_pop = ar_free & (spare_count != 2'd0);
+  assign ar_count = {1'b0, ar_valid} + spare_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_valid <= '0;
+      ar_valid <= 1'b0;
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
+      spare_count <= 2'd0;
     end else begin
-      for (int i = 0; i < AR_DEPTH; i++) begin
-        if (ar_push && ar_count - {1'b0, ar_pop} == 2'(i)) begin
-          ar_valid[i] <= 1'b1;
-        end else if (ar_pop) begin
-          ar_valid[i] <= (i < AR_DEPTH - 1) ? ar_valid[(i + 1) % AR_DEPTH] : 1'b0;
-        end
+      ar_valid <= ar_load | (ar_valid & ~axi_arready);
+      if (spare_push) begin
+        spare_write <= ~spare_write;
       end
+      if (spare_pop) begin
+        spare_read <= ~spare_read;
+      end
+      spare_count <= spare_count + {1'b0, spare_push} - {1'b0, spare_pop};
     end
   end
 
   // The address shown while arvalid is low is the last one sent.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < AR_DEPTH; i++) begin
-      if (ar_push && ar_count - {1'b0, ar_pop} == 2'(i)) begin
-        ar_addr[i] <= issue_addr;
-      end else if (ar_pop) begin
-        ar_addr[i] <= ar_addr[(i + 1) % AR_DEPTH];
-      end
-    end
+  spgemm_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    axi_araddr <= (spare_count != 2'd0) ? spare_addr[spare_read] : issue_addr;
   end
 
-  assign axi_arvalid = ar_valid[0];
-  assign axi_araddr = ar_addr[0];
+  for (genvar i = 0; i < 2; i++) begin : g_spare
+    logic        spare_clk;
+    logic [33:0] entry;
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (spare_push & (spare_write == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      entry <= issue_addr;
+    end
+
+    assign spare_addr[i] = entry;
+  end
+
+  assign axi_arvalid = ar_valid;
 
   // QUEUE OF ISSUED READS
   spgemm_read_queue #(
     .DEPTH    (QUEUE_DEPTH),
     .WIDTH    (ENTRY_W),
-    .TYPE_LSB (ENTRY_TYPE)
+    .TYPE_LSB (ENTRY_TYPE),
+    .TYPE_W   (TYPE_W)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (issue_valid),
     .push_entry (issue_entry),
     .pop        (queue_pop),
@@ -327,7 +352,7 @@ module spgemm_read_issue
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(ar_push && ar_count == 2'd3 && !ar_pop));
+      assert (!(spare_push && spare_count == 2'd2 && !spare_pop));
     end
   end
 

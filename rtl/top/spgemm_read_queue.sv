@@ -1,66 +1,88 @@
 // Queue of issued reads with its two oldest entries held in registers.
 module spgemm_read_queue #(
   parameter int DEPTH = 62,       // entries behind the two head registers
-  parameter int WIDTH = 63,
-  parameter int TYPE_LSB = 34     // field that the R flow control looks ahead at
+  parameter int WIDTH = 48,
+  parameter int TYPE_LSB = 29,    // field that the R flow control looks ahead at
+  parameter int TYPE_W = 4
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_entry,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head,
-  output logic             next_valid,
-  output logic [2:0]       next_type,
-  output logic [6:0]       count        // entries held, head registers included
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              push,
+  input  logic [WIDTH-1:0]  push_entry,
+  input  logic              pop,
+  output logic              head_valid,
+  output logic [WIDTH-1:0]  head,
+  output logic              next_valid,
+  output logic [TYPE_W-1:0] next_type,
+  output logic [6:0]        count        // entries held, head registers included
 );
 
   localparam int PTR_W = 6;       // DEPTH is at most 64
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
+  logic [DEPTH-1:0] memory_load;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic [6:0]       memory_count;
+  logic [WIDTH-1:0] memory_head;
 
   logic [WIDTH-1:0] next;
   logic             head_valid_next;
+  logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic             next_valid_next;
+  logic             next_load;
   logic [WIDTH-1:0] next_next;
   logic             take_memory;
   logic             write_memory;
+  logic             head_clk;
+  logic             next_clk;
+
+  // MEMORY READ
+  always_comb begin
+    memory_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      memory_head = memory_head | (memory[i] & {WIDTH{read_ptr == PTR_W'(i)}});
+    end
+  end
 
   // HEAD REGISTERS
   // Entries move up in order: head, next, then the memory from its read pointer.
   always_comb begin
     head_valid_next = head_valid;
-    head_next = head;
+    head_load = 1'b0;
+    head_next = next;
     next_valid_next = next_valid;
-    next_next = next;
+    next_load = 1'b0;
+    next_next = push_entry;
     take_memory = 1'b0;
     write_memory = 1'b0;
     if (pop) begin
       head_valid_next = next_valid;
-      head_next = next;
+      head_load = 1'b1;
       next_valid_next = 1'b0;
     end
     if (memory_count != 7'd0 && !next_valid_next) begin
       if (!head_valid_next) begin
         head_valid_next = 1'b1;
-        head_next = memory[read_ptr];
+        head_load = 1'b1;
+        head_next = memory_head;
       end else begin
         next_valid_next = 1'b1;
-        next_next = memory[read_ptr];
+        next_load = 1'b1;
+        next_next = memory_head;
       end
       take_memory = 1'b1;
     end
     if (push) begin
       if (memory_count == {6'd0, take_memory} && !head_valid_next) begin
         head_valid_next = 1'b1;
+        head_load = 1'b1;
         head_next = push_entry;
       end else if (memory_count == {6'd0, take_memory} && !next_valid_next) begin
         next_valid_next = 1'b1;
+        next_load = 1'b1;
         next_next = push_entry;
       end else begin
         write_memory = 1'b1;
@@ -89,19 +111,51 @@ module spgemm_read_queue #(
   end
 
   // STORAGE
-  // Entries hold no reset; the valid bits and the count qualify them.
-  always_ff @(posedge clk) begin
+  // Entries hold no reset; the valid bits and the count qualify them. Each
+  // register set has a clock gate in place of a load multiplexer.
+  spgemm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  spgemm_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head <= head_next;
+  end
+
+  always_ff @(posedge next_clk) begin
     next <= next_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_memory) begin
-      memory[write_ptr] <= push_entry;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    assign memory_load[i] = write_memory & (write_ptr == PTR_W'(i));
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (memory_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_entry;
     end
+
+    assign memory[i] = entry;
   end
 
-  assign next_type = next[TYPE_LSB +: 3];
+  assign next_type = next[TYPE_LSB +: TYPE_W];
   assign count = memory_count + {6'd0, head_valid} + {6'd0, next_valid};
 
   // CHECKS

@@ -1,9 +1,11 @@
 // R register at the spine centre, beat dispatch to the transmitters and R flow control.
 module spgemm_read_return
+  import spgemm_pkg::*;
   import spgemm_top_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [1:0]         semiring,
 
   // AXI READ DATA
@@ -18,7 +20,7 @@ module spgemm_read_return
   input  logic               queue_head_valid,
   input  logic [ENTRY_W-1:0] queue_head,
   input  logic               queue_next_valid,
-  input  logic [2:0]         queue_next_type,
+  input  logic [TYPE_W-1:0]  queue_next_type,
   output logic               queue_pop,
 
   // R REGISTER, COPIED TO EVERY TRANSMITTER
@@ -44,21 +46,22 @@ module spgemm_read_return
 
   // ERRORS
   output logic               read_error,
-  output logic [33:0]        read_error_addr,
+  output logic [2:0]         read_error_base,   // address of the errored beat, as base code and offset
+  output logic [OFFSET_W-1:0] read_error_offset,
   output logic               refund_valid,    // B FIFO credits of an errored beat
   output logic [LANE_COUNT-1:0] refund_lanes,
   output logic [3:0]         refund_count
 );
 
   logic         beat_valid;
-  logic [2:0]   beat_type;
+  logic [TYPE_W-1:0] beat_type;
   logic [7:0]   pending;
   logic [7:0]   free;
   logic [7:0]   free_next;
   logic [7:0]   remaining;
   logic         r_free;
 
-  logic [2:0]   head_type;
+  logic [TYPE_W-1:0] head_type;
   logic [LANE_COUNT-1:0] head_lanes;
   logic [2:0]   head_first;
   logic [2:0]   head_last;
@@ -82,17 +85,21 @@ module spgemm_read_return
   logic [7:0]   pending_next;
   logic [7:0]   go_next;
   logic         free_after;
-  logic [2:0]   upcoming_type;
+  logic [TYPE_W-1:0] upcoming_type;
+  logic         upcoming_synthetic;
+  logic         data_clk;
+  logic [511:2] beat_upper;
+  logic [1:0]   beat_lower;
   logic         upcoming_valid;
 
   // HEAD DECODE
-  assign head_type = queue_head[ENTRY_TYPE +: 3];
+  assign head_type = queue_head[ENTRY_TYPE +: TYPE_W];
   assign head_lanes = queue_head[ENTRY_LANES +: LANE_COUNT];
   assign head_first = queue_head[ENTRY_FIRST +: 3];
   assign head_last = queue_head[ENTRY_LAST +: 3];
   assign head_chunk = queue_head[ENTRY_CHUNK];
   assign head_synthetic = queue_head_valid & ((head_type == READ_EMPTY) | (head_type == READ_CONFIG));
-  assign head_data = (head_type == READ_LIST) | (head_type == READ_BROW) | (head_type == READ_EMPTY)
+  assign head_data = ((head_type & READ_LIST) != '0) | (head_type == READ_BROW) | (head_type == READ_EMPTY)
                    | (head_type == READ_CONFIG);
 
   for (genvar p = 0; p < 8; p++) begin : g_parts
@@ -145,6 +152,7 @@ module spgemm_read_return
   assign free_after = ~valid_next | ((pending_next & ~go_next) == 8'd0);
   assign upcoming_valid = load ? queue_next_valid : queue_head_valid;
   assign upcoming_type = load ? queue_next_type : head_type;
+  assign upcoming_synthetic = (upcoming_type == READ_EMPTY) | (upcoming_type == READ_CONFIG);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,7 +162,7 @@ module spgemm_read_return
       beat_go <= 8'd0;
       free <= 8'hFF;
     end else begin
-      axi_rready <= free_after & ~(upcoming_valid & ((upcoming_type == READ_EMPTY) | (upcoming_type == READ_CONFIG)));
+      axi_rready <= free_after & ~(upcoming_valid & upcoming_synthetic);
       beat_valid <= valid_next;
       pending <= pending_next;
       beat_go <= go_next;
@@ -165,7 +173,7 @@ module spgemm_read_return
   // R REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_type <= 3'd0;
+      beat_type <= '0;
       beat_kind <= 3'd0;
       beat_lanes <= '0;
       beat_slot_valid <= 8'd0;
@@ -176,7 +184,7 @@ module spgemm_read_return
       pointer_error <= 1'b0;
     end else if (load) begin
       beat_type <= head_type;
-      beat_kind <= queue_head[ENTRY_KIND +: 3];
+      beat_kind <= (head_type == READ_EMPTY) ? DN_B : head_type[2:0];
       beat_lanes <= head_lanes;
       beat_slot_valid <= slot_valid;
       beat_send <= send;
@@ -189,14 +197,24 @@ module spgemm_read_return
 
   // Read data holds no reset; the beat state above qualifies it. A
   // configuration beat carries the semiring code in its low bits.
+  spgemm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_axi),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    beat_upper <= axi_rdata[511:2];
+  end
+
   always_ff @(posedge clk) begin
-    if (load_axi) begin
-      beat_data[511:2] <= axi_rdata[511:2];
-    end
     if (load_axi || load_config) begin
-      beat_data[1:0] <= load_config ? semiring : axi_rdata[1:0];
+      beat_lower <= load_config ? semiring : axi_rdata[1:0];
     end
   end
+
+  assign beat_data = {beat_upper, beat_lower};
 
   // POINTER BEATS
   // A pointer beat has no transmitter, so it stays in the R register one cycle.
@@ -211,7 +229,8 @@ module spgemm_read_return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_error <= 1'b0;
-      read_error_addr <= 34'd0;
+      read_error_base <= 3'd0;
+      read_error_offset <= '0;
       refund_valid <= 1'b0;
       refund_lanes <= '0;
       refund_count <= 4'd0;
@@ -219,7 +238,8 @@ module spgemm_read_return
       read_error <= error;
       refund_valid <= error & (head_type == READ_BROW);
       if (error) begin
-        read_error_addr <= queue_head[ENTRY_ADDR +: 34];
+        read_error_base <= read_base(head_type);
+        read_error_offset <= queue_head[ENTRY_OFFSET +: OFFSET_W];
         refund_lanes <= head_lanes;
         refund_count <= {1'b0, head_last} - {1'b0, head_first} + 4'd1;
       end

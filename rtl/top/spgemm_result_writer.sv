@@ -5,6 +5,7 @@ module spgemm_result_writer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [33:0]        c_elem_base,
   input  logic [33:0]        c_len_base,
 
@@ -15,7 +16,6 @@ module spgemm_result_writer
   input  logic [31:0]        assign_m_start,
   input  logic [31:0]        assign_m_end,
   output logic [LANE_COUNT-1:0]       row_space,
-  output logic [LANE_COUNT-1:0][31:0] loading_end,   // mask end of each lane's youngest row
 
   // EMPTY ROWS
   input  logic               empty_valid,
@@ -27,7 +27,6 @@ module spgemm_result_writer
   input  logic [7:0][127:0]  result_data,
   input  logic [7:0][1:0]    result_elements,
   input  logic [7:0]         result_lane,
-  input  logic [7:0]         result_last_tile,
   input  logic [7:0]         result_last_row,
   output logic [7:0]         result_pop,
 
@@ -48,10 +47,15 @@ module spgemm_result_writer
   output logic               row_written,
   output logic               idle,
   output logic               write_error,
-  output logic [33:0]        write_error_addr
+  output logic [2:0]         write_error_base,
+  output logic [OFFSET_W-1:0] write_error_offset
 );
 
   localparam int WRITES = 16;
+
+  localparam logic [1:0] WRITE_ELEMENTS = 2'd0;
+  localparam logic [1:0] WRITE_STRADDLE = 2'd1;   // second element, past a beat boundary
+  localparam logic [1:0] WRITE_LENGTH   = 2'd2;
 
   // Row queue of each lane: the row receiving results, then the next one
   logic [LANE_COUNT-1:0]       current_valid;
@@ -60,9 +64,6 @@ module spgemm_result_writer
   logic [LANE_COUNT-1:0][31:0] current_end;
   logic [LANE_COUNT-1:0][31:0] position;
   logic [LANE_COUNT-1:0]       next_valid;
-  logic [LANE_COUNT-1:0][31:0] next_row;
-  logic [LANE_COUNT-1:0][31:0] next_start;
-  logic [LANE_COUNT-1:0][31:0] next_end;
 
   // Flit in work
   logic                      work_valid;
@@ -71,8 +72,11 @@ module spgemm_result_writer
   logic [127:0]              work_data;
   logic [1:0]                work_elements;
   logic                      work_last_row;
-  logic [31:0]               work_row;
+  logic                      empty_held;      // an empty row waits for the work stage
+  logic [31:0]               empty_held_row;
+  logic                      empty_clk;
   logic [1:0]                work_step;
+  logic                      work_clk;
 
   logic [7:0]                offer;
   logic [7:0]                offer_rotated;
@@ -85,8 +89,6 @@ module spgemm_result_writer
   logic [31:0]               pos;
   logic [31:0]               pos_second;
   logic [31:0]               row_end;
-  logic [63:0]               element_first;
-  logic [63:0]               element_second;
   logic                      write_first;
   logic                      write_second;
   logic                      straddle;
@@ -95,27 +97,43 @@ module spgemm_result_writer
   logic [1:0]                chosen;
   logic                      emit;
   logic [31:0]               pos_after;
-  logic [31:0]               length;
   logic [31:0]               length_row;
-  logic [33:0]               write_addr;
-  logic [127:0]              write_data;
-  logic [63:0]               write_strb;
-  logic [2:0]                slot;
   logic                      pop_row;
 
-  // Output stages
+  // Planned write: one AXI write, placed on the bus in the next stage
+  logic                      plan_valid;
+  logic [1:0]                plan_kind;
+  logic [OFFSET_W-1:0]       plan_offset;
+  logic [3:0]                plan_slot;       // element slot, or word of a row length
+  logic                      plan_two;        // both elements in this beat
+  logic                      plan_low;        // first element in data bits 63:0
+  logic [127:0]              plan_data;       // flit, or row start and end for a length
+  logic                      plan_ready;
+  logic                      plan_load;
+  logic                      plan_clk;
+  logic [1:0]                next_kind;
+  logic [OFFSET_W-1:0]       next_offset;
+  logic [3:0]                next_slot;
+  logic [127:0]              next_data;
+
+  // Output stage
   logic                      aw_valid;
-  logic [127:0]              aw_data;
-  logic [63:0]               aw_strb;
-  logic [1:0]                w_valid;
-  logic [1:0][127:0]         w_data;
-  logic [1:0][63:0]          w_strb;
-  logic [1:0]                w_count;
-  logic [1:0]                w_count_next;
+  logic                      w_valid;
+  logic [127:0]              w_data_n;        // complement, repeated over the four quarters of the bus
+  logic [15:0]               w_words_n;       // complement of the strobe of each 32-bit word
+  logic [33:0]               awaddr_n;
   logic                      aw_handshake;
   logic                      w_handshake;
+  logic                      out_ready;
   logic                      out_load;
-  logic [33:0]               outstanding_addr [WRITES];
+  logic                      out_clk;
+  logic [63:0]               element_first;
+  logic [63:0]               element_second;
+  logic [31:0]               length;
+  logic [127:0]              out_data;
+  logic [15:0]               out_words;
+
+  logic [WRITES-1:0][OFFSET_W:0] outstanding_addr;   // length write, beat offset
   logic [3:0]                outstanding_write;
   logic [3:0]                outstanding_read;
   logic [4:0]                outstanding_count;
@@ -139,7 +157,29 @@ module spgemm_result_writer
   end
 
   assign work_load = ~work_valid | work_finish;
-  assign empty_ready = work_load;
+
+  // An empty row is held here, so that the sequencer sees a registered ready.
+  // Its row number stays until the length has been planned.
+  assign empty_ready = ~empty_held & ~(work_valid & work_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_held <= 1'b0;
+    end else begin
+      empty_held <= (empty_held & ~work_load) | (empty_valid & empty_ready);
+    end
+  end
+
+  spgemm_clock_gate u_empty_gate (
+    .clk         (clk),
+    .enable      (empty_valid & empty_ready),
+    .test_enable (scan_en),
+    .gated_clk   (empty_clk)
+  );
+
+  always_ff @(posedge empty_clk) begin
+    empty_held_row <= empty_row;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,84 +195,105 @@ module spgemm_result_writer
       result_pop <= 8'd0;
       if (work_load) begin
         work_step <= 2'd0;
-        work_valid <= empty_valid | pick_found;
-        work_empty <= empty_valid;
-        if (!empty_valid && pick_found) begin
+        work_valid <= empty_held | pick_found;
+        work_empty <= empty_held;
+        if (!empty_held && pick_found) begin
           work_lane <= (LANES == 1) ? LANE_W'(pick) : LANE_W'({pick, result_lane[pick]});
           work_elements <= result_elements[pick];
           work_last_row <= result_last_row[pick];
           offer_next <= pick + 3'd1;
           result_pop[pick] <= 1'b1;
         end
-      end else if (emit && out_load) begin
+      end else if (emit && plan_ready) begin
         work_step <= chosen + 2'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (work_load) begin
-      work_row <= empty_row;
-      work_data <= result_data[pick];
-    end
+  // Flit data holds no reset; work_valid qualifies it.
+  spgemm_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_data <= result_data[pick];
   end
 
-  // ELEMENT PLACEMENT
+  // WORK
   // Offsets are clamped at the mask row's end, so a row never writes past its space.
   assign pos = position[work_lane];
   assign pos_second = pos + 32'd1;
   assign row_end = current_end[work_lane];
-  assign element_first = work_elements[0] ? work_data[63:0] : work_data[127:64];
-  assign element_second = work_data[127:64];
   assign write_first = ~work_empty & (work_elements != 2'd0) & (pos < row_end);
   assign write_second = ~work_empty & (work_elements == 2'd3) & (pos_second < row_end);
   assign straddle = (pos[2:0] == 3'd7);
   assign pos_after = pos + {31'd0, write_first} + {31'd0, write_second};
-  assign length = work_empty ? 32'd0 : pos_after - current_start[work_lane];
-  assign length_row = work_empty ? work_row : current_row[work_lane];
+  assign length_row = work_empty ? empty_held_row : current_row[work_lane];
 
   // Writes of one flit: elements, the element past a beat boundary, the row length.
   assign need = {work_empty | work_last_row, write_second & straddle, write_first};
   assign need_now = need & ~((3'd1 << work_step) - 3'd1);
-  assign chosen = need_now[0] ? 2'd0 : need_now[1] ? 2'd1 : 2'd2;
+  assign chosen = need_now[0] ? WRITE_ELEMENTS : need_now[1] ? WRITE_STRADDLE : WRITE_LENGTH;
   assign emit = work_valid & (need_now != 3'd0);
-  assign work_finish = work_valid & ((need_now == 3'd0) | (out_load & ((need_now & ~(3'd1 << chosen)) == 3'd0)));
+  assign work_finish = work_valid & ((need_now == 3'd0) | (plan_ready & ((need_now & ~(3'd1 << chosen)) == 3'd0)));
   assign pop_row = work_finish & ~work_empty & work_last_row;
 
+  // A row length travels as the row's start and end, and is formed in the next stage.
   always_comb begin
-    slot = pos[2:0];
-    write_data = 128'd0;
-    write_strb = 64'd0;
-    write_addr = c_elem_base + {5'd0, pos[31:3]};
+    next_kind = chosen;
+    next_offset = pos[31:3];
+    next_slot = {1'b0, pos[2:0]};
+    next_data = work_data;
     case (chosen)
-      2'd0: begin
-        if (slot[0]) begin
-          write_data[127:64] = element_first;
-          write_data[63:0] = element_second;
-        end else begin
-          write_data[63:0] = element_first;
-          write_data[127:64] = element_second;
-        end
-        write_strb = 64'hFF << {slot, 3'd0};
-        if (write_second && !straddle) begin
-          write_strb = write_strb | (64'hFF << {slot + 3'd1, 3'd0});
-        end
-      end
-      2'd1: begin
-        write_addr = c_elem_base + {5'd0, pos_second[31:3]};
-        write_data[63:0] = element_second;
-        write_strb = 64'hFF;
+      WRITE_ELEMENTS: ;
+      WRITE_STRADDLE: begin
+        next_offset = pos_second[31:3];
       end
       default: begin
-        write_addr = c_len_base + {6'd0, length_row[31:4]};
-        write_data = {4{length}};
-        write_strb = 64'hF << {length_row[3:0], 2'd0};
+        next_offset = {1'b0, length_row[31:4]};
+        next_slot = length_row[3:0];
+        next_data[63:32] = work_empty ? 32'd0 : current_start[work_lane];
+        next_data[31:0] = work_empty ? 32'd0 : pos_after;
       end
     endcase
   end
 
+  // PLAN STAGE
+  assign plan_ready = ~plan_valid | out_ready;
+  assign plan_load = emit & plan_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+      row_written <= 1'b0;
+    end else begin
+      plan_valid <= plan_load | (plan_valid & ~out_ready);
+      row_written <= plan_load & (chosen == WRITE_LENGTH);
+    end
+  end
+
+  spgemm_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_load),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    plan_kind <= next_kind;
+    plan_offset <= next_offset;
+    plan_slot <= next_slot;
+    plan_two <= write_second & ~straddle;
+    plan_low <= work_elements[0];
+    plan_data <= next_data;
+  end
+
   // ROW STATE
-  // A lane's last-of-row flit moves its next row up. Row data holds no reset.
+  // A lane's last-of-row flit moves its next row up. Row data holds no reset,
+  // and each lane's row registers have clock gates in place of load multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= '0;
@@ -254,109 +315,149 @@ module spgemm_result_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      logic pop;
-      logic fill;
-      logic to_current;
-      pop = pop_row && work_lane == LANE_W'(l);
-      fill = assign_valid && assign_lane == LANE_W'(l);
-      to_current = fill && (pop ? !next_valid[l] : !current_valid[l]);
-      if (to_current) begin
-        current_row[l] <= assign_row;
-        current_start[l] <= assign_m_start;
-        current_end[l] <= assign_m_end;
-        position[l] <= assign_m_start;
-      end else if (pop) begin
-        current_row[l] <= next_row[l];
-        current_start[l] <= next_start[l];
-        current_end[l] <= next_end[l];
-        position[l] <= next_start[l];
-      end else if (work_finish && !work_empty && work_lane == LANE_W'(l)) begin
-        position[l] <= pos_after;
-      end
-      if (fill && !to_current) begin
-        next_row[l] <= assign_row;
-        next_start[l] <= assign_m_start;
-        next_end[l] <= assign_m_end;
-      end
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_row
+    logic        pop;
+    logic        fill;
+    logic        to_current;
+    logic        current_load;
+    logic        next_load;
+    logic        position_load;
+    logic        current_clk;
+    logic        next_clk;
+    logic        position_clk;
+    logic [31:0] row_q;
+    logic [31:0] start_q;
+    logic [31:0] end_q;
+    logic [31:0] position_q;
+    logic [31:0] next_row_q;
+    logic [31:0] next_start_q;
+    logic [31:0] next_end_q;
+
+    assign pop = pop_row & (work_lane == LANE_W'(l));
+    assign fill = assign_valid & (assign_lane == LANE_W'(l));
+    // A lane is given a row only while its next row is free, so a fill
+    // always writes the next registers, and also the current ones when the
+    // lane has no row in work or finishes one in this cycle.
+    assign to_current = fill & (pop | ~current_valid[l]);
+    assign current_load = to_current | pop;
+    assign next_load = fill;
+    assign position_load = current_load | (work_finish & ~work_empty & (work_lane == LANE_W'(l)));
+
+    spgemm_clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (current_load),
+      .test_enable (scan_en),
+      .gated_clk   (current_clk)
+    );
+
+    spgemm_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_load),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    spgemm_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (position_load),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+      row_q <= to_current ? assign_row : next_row_q;
+      start_q <= to_current ? assign_m_start : next_start_q;
+      end_q <= to_current ? assign_m_end : next_end_q;
     end
+
+    always_ff @(posedge position_clk) begin
+      position_q <= to_current ? assign_m_start : pop ? next_start_q : pos_after;
+    end
+
+    always_ff @(posedge next_clk) begin
+      next_row_q <= assign_row;
+      next_start_q <= assign_m_start;
+      next_end_q <= assign_m_end;
+    end
+
+    assign current_row[l] = row_q;
+    assign current_start[l] = start_q;
+    assign current_end[l] = end_q;
+    assign position[l] = position_q;
   end
 
   assign row_space = ~next_valid;
 
-  for (genvar l = 0; l < LANE_COUNT; l++) begin : g_loading
-    assign loading_end[l] = next_valid[l] ? next_end[l] : current_end[l];
-  end
-
-  // AXI WRITE STAGES
-  // The W beat waits in its own queue until its AW has been accepted, so W never leads AW.
+  // OUTPUT STAGE
+  // AW and W are raised together and each drops on its own handshake, so a
+  // write enters only when both channels are free.
   assign aw_handshake = aw_valid & axi_awready;
-  assign w_handshake = w_valid[0] & axi_wready;
-  assign w_count = {1'b0, w_valid[0]} + {1'b0, w_valid[1]};
-  assign w_count_next = w_count + {1'b0, aw_handshake} - {1'b0, w_handshake};
-  assign out_load = (~aw_valid | aw_handshake) & (w_count_next <= 2'd1)
-                  & (outstanding_count < 5'(WRITES));
+  assign w_handshake = w_valid & axi_wready;
+  assign out_ready = (~aw_valid | aw_handshake) & (~w_valid | w_handshake) & (outstanding_count < 5'(WRITES));
+  assign out_load = plan_valid & out_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid <= 1'b0;
-      axi_awaddr <= 34'd0;
-    end else if (emit && out_load) begin
-      aw_valid <= 1'b1;
-      axi_awaddr <= write_addr;
-    end else if (aw_handshake) begin
-      aw_valid <= 1'b0;
-    end
-  end
+  // Placement: an element goes to the half of the quarter that its slot names.
+  assign element_first = plan_low ? plan_data[63:0] : plan_data[127:64];
+  assign element_second = plan_data[127:64];
+  assign length = plan_data[31:0] - plan_data[63:32];
 
-  always_ff @(posedge clk) begin
-    if (emit && out_load) begin
-      aw_data <= write_data;
-      aw_strb <= write_strb;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_valid <= 2'd0;
-    end else begin
-      if (w_handshake) begin
-        w_valid <= {1'b0, w_valid[1]};
-      end
-      if (aw_handshake) begin
-        if (w_handshake ? !w_valid[1] : !w_valid[0]) begin
-          w_valid[0] <= 1'b1;
-        end else begin
-          w_valid[1] <= 1'b1;
+  always_comb begin
+    out_data = {4{length}};
+    out_words = 16'd1 << plan_slot;
+    case (plan_kind)
+      WRITE_ELEMENTS: begin
+        out_data = plan_slot[0] ? {element_first, element_second} : {element_second, element_first};
+        out_words = 16'd3 << {plan_slot[2:0], 1'b0};
+        if (plan_two) begin
+          out_words = out_words | (16'd12 << {plan_slot[2:0], 1'b0});
         end
       end
-    end
+      WRITE_STRADDLE: begin
+        out_data = {element_second, element_second};
+        out_words = 16'd3;
+      end
+      default: ;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (w_handshake) begin
-      w_data[0] <= w_data[1];
-      w_strb[0] <= w_strb[1];
-    end
-    if (aw_handshake) begin
-      if (w_handshake ? !w_valid[1] : !w_valid[0]) begin
-        w_data[0] <= aw_data;
-        w_strb[0] <= aw_strb;
-      end else begin
-        w_data[1] <= aw_data;
-        w_strb[1] <= aw_strb;
-      end
+    if (!rst_n) begin
+      aw_valid <= 1'b0;
+      w_valid <= 1'b0;
+    end else begin
+      aw_valid <= out_load | (aw_valid & ~axi_awready);
+      w_valid <= out_load | (w_valid & ~axi_wready);
     end
   end
 
+  // The address shown while awvalid is low is the last one sent. The port
+  // registers hold the complement, because the kit's flip-flops have only an
+  // inverted output and synthesis keeps register polarity, so the pins need
+  // no inverter a bit.
+  spgemm_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    awaddr_n <= ~(((plan_kind == WRITE_LENGTH) ? c_len_base : c_elem_base) + {5'd0, plan_offset});
+    w_data_n <= ~out_data;
+    w_words_n <= ~out_words;
+  end
+
+  assign axi_awaddr = ~awaddr_n;
+
   assign axi_awvalid = aw_valid;
-  assign axi_wvalid = w_valid[0];
-  assign axi_wdata = {4{w_data[0]}};
-  assign axi_wstrb = w_strb[0];
+  assign axi_wvalid = w_valid;
+  assign axi_wdata = {4{~w_data_n}};
+  for (genvar i = 0; i < 16; i++) begin : g_strobe
+    assign axi_wstrb[4*i +: 4] = {4{~w_words_n[i]}};
+  end
 
   // RESPONSES
-  // Writes complete in order, so the address of each outstanding write is kept for the error report.
+  // Writes complete in order, so the offset of each outstanding write is kept for the error report.
   assign b_handshake = axi_bvalid & axi_bready;
 
   always_ff @(posedge clk) begin
@@ -366,41 +467,51 @@ module spgemm_result_writer
       outstanding_read <= 4'd0;
       outstanding_count <= 5'd0;
       write_error <= 1'b0;
-      write_error_addr <= 34'd0;
-      row_written <= 1'b0;
+      write_error_base <= BASE_C_ELEM;
+      write_error_offset <= '0;
     end else begin
       axi_bready <= 1'b1;
-      row_written <= emit & out_load & (chosen == 2'd2);
       write_error <= 1'b0;
-      if (emit && out_load) begin
+      if (out_load) begin
         outstanding_write <= outstanding_write + 4'd1;
       end
       if (b_handshake && outstanding_count != 5'd0) begin
         outstanding_read <= outstanding_read + 4'd1;
         write_error <= axi_bresp[1];
-        write_error_addr <= outstanding_addr[outstanding_read];
+        write_error_base <= outstanding_addr[outstanding_read][OFFSET_W] ? BASE_C_LEN : BASE_C_ELEM;
+        write_error_offset <= outstanding_addr[outstanding_read][OFFSET_W-1:0];
       end
-      outstanding_count <= outstanding_count + {4'd0, emit & out_load}
+      outstanding_count <= outstanding_count + {4'd0, out_load}
                          - {4'd0, b_handshake & (outstanding_count != 5'd0)};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit && out_load) begin
-      outstanding_addr[outstanding_write] <= write_addr;
+  for (genvar i = 0; i < WRITES; i++) begin : g_outstanding
+    logic              entry_clk;
+    logic [OFFSET_W:0] entry;
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_load & (outstanding_write == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {plan_kind == WRITE_LENGTH, plan_offset};
     end
+
+    assign outstanding_addr[i] = entry;
   end
 
-  assign idle = ~work_valid & ~aw_valid & (w_valid == 2'd0) & (outstanding_count == 5'd0);
+  assign idle = ~empty_held & ~work_valid & ~plan_valid & ~aw_valid & ~w_valid & (outstanding_count == 5'd0);
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(work_valid && !work_empty && !current_valid[work_lane]));
       assert (!(assign_valid && next_valid[assign_lane]));
-      for (int p = 0; p < 8; p++) begin
-        assert (!(result_valid[p] && result_last_row[p] && !result_last_tile[p]));
-      end
+      assert (!(plan_valid && plan_kind == WRITE_ELEMENTS && plan_two && plan_slot[2:0] == 3'd7));
       assert (!(b_handshake && axi_bid != 6'd0));
       assert (!(b_handshake && axi_bresp == 2'b01));
       assert (LANES == 2 || (result_lane & result_valid) == 8'd0);

@@ -4,18 +4,17 @@ module spgemm_row_sequencer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // JOB
   input  logic         start,
   input  logic [31:0]  row_first,
   input  logic [31:0]  row_count,
-  input  logic [33:0]  a_ptr_base,
-  input  logic [33:0]  m_ptr_base,
 
   // POINTER READS
   output logic         read_valid,
   output logic         read_is_m,
-  output logic [33:0]  read_addr,
+  output logic [27:0]  read_offset,   // pointer beat
   input  logic         read_take,
   input  logic         return_a,
   input  logic         return_m,
@@ -59,12 +58,12 @@ module spgemm_row_sequencer
   // One-beat pointer caches
   logic         a_cache_valid;
   logic [27:0]  a_cache_beat;
-  logic [511:0] a_cache_data;
+  logic [511:0] a_cache_data_n;  // complement, to save an inverter a bit
   logic         a_cache_error;
   logic         a_pending;
   logic         m_cache_valid;
   logic [27:0]  m_cache_beat;
-  logic [511:0] m_cache_data;
+  logic [511:0] m_cache_data_n;
   logic         m_cache_error;
   logic         m_pending;
 
@@ -81,19 +80,21 @@ module spgemm_row_sequencer
   logic [LANE_W-1:0] pick_order;
   logic         pick_found;
   logic [LANE_W-1:0] rotate;
+  logic         a_cache_clk;
+  logic         m_cache_clk;
 
   // CACHE LOOKUP
   assign a_hit = a_cache_valid & (a_cache_beat == index[31:4]);
   assign m_hit = m_cache_valid & (m_cache_beat == index[31:4]);
-  assign a_word = a_cache_data[{index[3:0], 5'd0} +: 32];
-  assign m_word = m_cache_data[{index[3:0], 5'd0} +: 32];
+  assign a_word = ~a_cache_data_n[{index[3:0], 5'd0} +: 32];
+  assign m_word = ~m_cache_data_n[{index[3:0], 5'd0} +: 32];
   assign fetching = (state == STATE_FIRST) | (state == STATE_NEXT);
   assign both_hit = fetching & a_hit & m_hit;
 
   // A miss asks for the beat holding the wanted pointer; A goes first.
   assign read_valid = fetching & ((~a_hit & ~a_pending) | (~m_hit & ~m_pending));
   assign read_is_m = a_hit | a_pending;
-  assign read_addr = (read_is_m ? m_ptr_base : a_ptr_base) + {6'd0, index[31:4]};
+  assign read_offset = index[31:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,14 +133,28 @@ module spgemm_row_sequencer
     end
   end
 
-  // Cached beats hold no reset; the valid bits qualify them.
-  always_ff @(posedge clk) begin
-    if (return_a) begin
-      a_cache_data <= return_data;
-    end
-    if (return_m) begin
-      m_cache_data <= return_data;
-    end
+  // Cached beats hold no reset; the valid bits qualify them. They are kept
+  // as the complement, which the R register's flip-flops give directly.
+  spgemm_clock_gate u_a_cache_gate (
+    .clk         (clk),
+    .enable      (return_a),
+    .test_enable (scan_en),
+    .gated_clk   (a_cache_clk)
+  );
+
+  spgemm_clock_gate u_m_cache_gate (
+    .clk         (clk),
+    .enable      (return_m),
+    .test_enable (scan_en),
+    .gated_clk   (m_cache_clk)
+  );
+
+  always_ff @(posedge a_cache_clk) begin
+    a_cache_data_n <= ~return_data;
+  end
+
+  always_ff @(posedge m_cache_clk) begin
+    m_cache_data_n <= ~return_data;
   end
 
   // LANE CHOICE

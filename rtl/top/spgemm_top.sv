@@ -109,19 +109,21 @@ module spgemm_top
   logic                row_written;
   logic                writes_idle;
   logic                read_error;
-  logic [33:0]         read_error_addr;
+  logic [2:0]          read_error_base;
+  logic [OFFSET_W-1:0] read_error_offset;
   logic                write_error;
-  logic [33:0]         write_error_addr;
+  logic [2:0]          write_error_base;
+  logic [OFFSET_W-1:0] write_error_offset;
+  logic [5:0][33:0]    read_bases;
 
   // ROW SEQUENCE
   logic                seq_read_valid;
   logic                seq_read_is_m;
-  logic [33:0]         seq_read_addr;
+  logic [27:0]         seq_read_offset;
   logic                seq_read_take;
   logic [LANE_COUNT-1:0]       lane_free;
   logic [LANE_COUNT-1:0]       lane_idle;
   logic [LANE_COUNT-1:0]       row_space;
-  logic [LANE_COUNT-1:0][31:0] loading_end;
   logic                assign_valid;
   logic [LANE_W-1:0]   assign_lane;
   logic [31:0]         assign_row;
@@ -135,7 +137,6 @@ module spgemm_top
 
   // LIST READS
   logic [LANE_COUNT-1:0]       list_valid;
-  logic [LANE_COUNT-1:0]       list_is_a;
   logic [LANE_COUNT-1:0][28:0] list_beat;
   logic [LANE_COUNT-1:0][2:0]  list_first;
   logic [LANE_COUNT-1:0][2:0]  list_last;
@@ -145,7 +146,7 @@ module spgemm_top
 
   // B ROWS
   logic                bptr_valid;
-  logic [33:0]         bptr_addr;
+  logic [OFFSET_W-1:0] bptr_offset;
   logic [FETCH_W-1:0]  bptr_fetch;
   logic                bptr_has_lo;
   logic                bptr_has_hi;
@@ -157,6 +158,7 @@ module spgemm_top
   logic [2:0]          bdata_last;
   logic                bdata_chunk_last;
   logic                bdata_empty;
+  logic [LANE_COUNT-1:0] bdata_sharers;
   logic                bdata_take;
   logic [LANE_COUNT-1:0] b_credit_return;
   logic [LANE_COUNT-1:0] mask_credit_return;
@@ -171,7 +173,7 @@ module spgemm_top
   logic                queue_head_valid;
   logic [ENTRY_W-1:0]  queue_head;
   logic                queue_next_valid;
-  logic [2:0]          queue_next_type;
+  logic [TYPE_W-1:0]   queue_next_type;
   logic [511:0]        beat_data;
   logic [2:0]          beat_kind;
   logic [LANE_COUNT-1:0] beat_lanes;
@@ -209,7 +211,6 @@ module spgemm_top
   logic [7:0][127:0]   result_data;
   logic [7:0][1:0]     result_elements;
   logic [7:0]          result_lane;
-  logic [7:0]          result_last_tile;
   logic [7:0]          result_last_row;
   logic [7:0]          result_pop;
   logic [33:0]         awaddr_beat;
@@ -423,6 +424,7 @@ module spgemm_top
   spgemm_job_control u_job (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -443,11 +445,20 @@ module spgemm_top
     .c_len_base       (c_len_base),
     .row_written      (row_written),
     .writes_idle      (writes_idle),
-    .read_error       (read_error),
-    .read_error_addr  (read_error_addr),
-    .write_error      (write_error),
-    .write_error_addr (write_error_addr)
+    .read_error         (read_error),
+    .read_error_base    (read_error_base),
+    .read_error_offset  (read_error_offset),
+    .write_error        (write_error),
+    .write_error_base   (write_error_base),
+    .write_error_offset (write_error_offset)
   );
+
+  assign read_bases[BASE_A_PTR] = a_ptr_base;
+  assign read_bases[BASE_M_PTR] = m_ptr_base;
+  assign read_bases[BASE_B_PTR] = b_ptr_base;
+  assign read_bases[BASE_A_ELEM] = a_elem_base;
+  assign read_bases[BASE_M_ELEM] = m_elem_base;
+  assign read_bases[BASE_B_ELEM] = b_elem_base;
 
   // RING OUTPUT REGISTER
   always_ff @(posedge core_ring_clk) begin
@@ -472,14 +483,13 @@ module spgemm_top
   spgemm_row_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .start          (start),
     .row_first      (row_first),
     .row_count      (row_count),
-    .a_ptr_base     (a_ptr_base),
-    .m_ptr_base     (m_ptr_base),
     .read_valid     (seq_read_valid),
     .read_is_m      (seq_read_is_m),
-    .read_addr      (seq_read_addr),
+    .read_offset    (seq_read_offset),
     .read_take      (seq_read_take),
     .return_a       (pointer_a),
     .return_m       (pointer_m),
@@ -503,17 +513,16 @@ module spgemm_top
     spgemm_lane_loader u_loader (
       .clk                (core_clk),
       .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
       .assign_valid       (assign_valid & (assign_lane == LANE_W'(l))),
       .assign_m_start     (assign_m_start),
       .assign_m_end       (assign_m_end),
-      .row_m_end          (loading_end[l]),
       .assign_a_start     (assign_a_start),
       .assign_a_end       (assign_a_end),
       .idle               (lane_idle[l]),
       .mask_credit_return (mask_credit_return[l]),
       .a_credit_return    (a_credit_return[l]),
       .beat_valid         (list_valid[l]),
-      .beat_is_a          (list_is_a[l]),
       .beat_offset        (list_beat[l]),
       .beat_first         (list_first[l]),
       .beat_last          (list_last[l]),
@@ -527,8 +536,8 @@ module spgemm_top
   spgemm_brow_coalescer u_coalescer (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .b_rows           (b_rows),
-    .b_ptr_base       (b_ptr_base),
     .request_valid    (request_valid),
     .request_lane     (request_lane),
     .request_row      (request_row),
@@ -544,7 +553,7 @@ module spgemm_top
     .pointer_error    (pointer_error),
     .beat_data        (beat_data),
     .bptr_valid       (bptr_valid),
-    .bptr_addr        (bptr_addr),
+    .bptr_offset      (bptr_offset),
     .bptr_fetch       (bptr_fetch),
     .bptr_has_lo      (bptr_has_lo),
     .bptr_has_hi      (bptr_has_hi),
@@ -556,6 +565,7 @@ module spgemm_top
     .bdata_last       (bdata_last),
     .bdata_chunk_last (bdata_chunk_last),
     .bdata_empty      (bdata_empty),
+    .bdata_sharers    (bdata_sharers),
     .bdata_take       (bdata_take)
   );
 
@@ -563,16 +573,15 @@ module spgemm_top
   spgemm_read_issue u_read_issue (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (start),
-    .a_elem_base      (a_elem_base),
-    .m_elem_base      (m_elem_base),
-    .b_elem_base      (b_elem_base),
+    .read_bases       (read_bases),
     .seq_valid        (seq_read_valid),
     .seq_is_m         (seq_read_is_m),
-    .seq_addr         (seq_read_addr),
+    .seq_offset       (seq_read_offset),
     .seq_take         (seq_read_take),
     .bptr_valid       (bptr_valid),
-    .bptr_addr        (bptr_addr),
+    .bptr_offset      (bptr_offset),
     .bptr_fetch       (bptr_fetch),
     .bptr_has_lo      (bptr_has_lo),
     .bptr_has_hi      (bptr_has_hi),
@@ -584,9 +593,9 @@ module spgemm_top
     .bdata_last       (bdata_last),
     .bdata_chunk_last (bdata_chunk_last),
     .bdata_empty      (bdata_empty),
+    .bdata_sharers    (bdata_sharers),
     .bdata_take       (bdata_take),
     .list_valid       (list_valid),
-    .list_is_a        (list_is_a),
     .list_beat        (list_beat),
     .list_first       (list_first),
     .list_last        (list_last),
@@ -613,6 +622,7 @@ module spgemm_top
   spgemm_read_return u_read_return (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .semiring         (semiring),
     .axi_rvalid       (axi_rvalid),
     .axi_rdata        (axi_rdata),
@@ -642,8 +652,9 @@ module spgemm_top
     .pointer_has_lo   (pointer_has_lo),
     .pointer_has_hi   (pointer_has_hi),
     .pointer_error    (pointer_error),
-    .read_error       (read_error),
-    .read_error_addr  (read_error_addr),
+    .read_error        (read_error),
+    .read_error_base   (read_error_base),
+    .read_error_offset (read_error_offset),
     .refund_valid     (refund_valid),
     .refund_lanes     (refund_lanes),
     .refund_count     (refund_count)
@@ -655,6 +666,7 @@ module spgemm_top
     spgemm_dn_transmitter u_dn_transmitter (
       .clk                (core_clk),
       .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
       .beat_go            (beat_go[p]),
       .beat_data          (beat_data),
       .beat_kind          (beat_kind),
@@ -677,6 +689,7 @@ module spgemm_top
     spgemm_up_receiver u_up_receiver (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .up_valid         (up_valid[p]),
       .up_data          (up_data[p]),
       .up_side          (up_side[p]),
@@ -689,7 +702,6 @@ module spgemm_top
       .result_data      (result_data[p]),
       .result_elements  (result_elements[p]),
       .result_lane      (result_lane[p]),
-      .result_last_tile (result_last_tile[p]),
       .result_last_row  (result_last_row[p]),
       .result_pop       (result_pop[p])
     );
@@ -699,6 +711,7 @@ module spgemm_top
   spgemm_result_writer u_writer (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .c_elem_base      (c_elem_base),
     .c_len_base       (c_len_base),
     .assign_valid     (assign_valid),
@@ -707,7 +720,6 @@ module spgemm_top
     .assign_m_start   (assign_m_start),
     .assign_m_end     (assign_m_end),
     .row_space        (row_space),
-    .loading_end      (loading_end),
     .empty_valid      (empty_valid),
     .empty_row        (empty_row),
     .empty_ready      (empty_ready),
@@ -715,7 +727,6 @@ module spgemm_top
     .result_data      (result_data),
     .result_elements  (result_elements),
     .result_lane      (result_lane),
-    .result_last_tile (result_last_tile),
     .result_last_row  (result_last_row),
     .result_pop       (result_pop),
     .axi_awvalid      (axi_awvalid),
@@ -731,8 +742,9 @@ module spgemm_top
     .axi_bready       (axi_bready),
     .row_written      (row_written),
     .idle             (writes_idle),
-    .write_error      (write_error),
-    .write_error_addr (write_error_addr)
+    .write_error        (write_error),
+    .write_error_base   (write_error_base),
+    .write_error_offset (write_error_offset)
   );
 
   assign axi_awid = 6'd0;

@@ -1,9 +1,10 @@
-// Up link receiver: pin-edge register and a four-flit buffer per message class.
+// Up link receiver: pin-edge buffers for B-row requests and result flits.
 module spgemm_up_receiver
   import spgemm_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // UP LINK
   input  logic         up_valid,
@@ -22,28 +23,35 @@ module spgemm_up_receiver
   output logic [127:0] result_data,
   output logic [1:0]   result_elements,
   output logic         result_lane,
-  output logic         result_last_tile,
   output logic         result_last_row,
   input  logic         result_pop
 );
 
-  localparam int RESULT_W = 133;
+  localparam int REQUEST_W = 33;    // lane, row
+  localparam int RESULT_W  = 132;   // last of row, lane, valid, data
 
-  logic         push_request;
-  logic         push_result;
+  logic                push_request;
+  logic                push_result;
 
-  logic [32:0]         request_buffer [UP_CREDITS];
+  logic [UP_REQUEST_CREDITS-1:0][REQUEST_W-1:0] request_buffer;
+  logic [UP_REQUEST_CREDITS-1:0] request_load;
+  logic [UP_REQUEST_CREDITS-1:0] request_clk;
   logic [1:0]          request_write;
   logic [1:0]          request_read;
   logic [2:0]          request_count;
-  logic [RESULT_W-1:0] result_buffer [UP_CREDITS];
-  logic [1:0]          result_write;
-  logic [1:0]          result_read;
-  logic [2:0]          result_count;
+  logic [REQUEST_W-1:0] request_head;
+
+  logic [UP_RESULT_CREDITS-1:0][RESULT_W-1:0] result_buffer;
+  logic [UP_RESULT_CREDITS-1:0] result_load;
+  logic [UP_RESULT_CREDITS-1:0] result_clk;
+  logic                result_write;
+  logic                result_read;
+  logic [1:0]          result_count;
   logic [RESULT_W-1:0] result_head;
 
   // PIN EDGE
-  // The class buffers are the input registers, so a flit is written where it lands.
+  // The class buffers are the input registers, so a flit is written where it
+  // lands. Each entry has its own clock gate in place of a load multiplexer.
   assign push_request = up_valid & (up_side[UP_SIDE_CLASS] == UP_REQUEST);
   assign push_result = up_valid & (up_side[UP_SIDE_CLASS] == UP_RESULT);
 
@@ -64,47 +72,72 @@ module spgemm_up_receiver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_request) begin
-      request_buffer[request_write] <= {up_side[UP_SIDE_LANE], up_data[31:0]};
+  for (genvar i = 0; i < UP_REQUEST_CREDITS; i++) begin : g_request
+    assign request_load[i] = push_request & (request_write == 2'(i));
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk[i])
+    );
+
+    logic [REQUEST_W-1:0] entry;
+
+    always_ff @(posedge request_clk[i]) begin
+      entry <= {up_side[UP_SIDE_LANE], up_data[31:0]};
     end
+
+    assign request_buffer[i] = entry;
   end
 
+  assign request_head = request_buffer[request_read];
   assign request_valid = (request_count != 3'd0);
-  assign request_lane = request_buffer[request_read][32];
-  assign request_row = request_buffer[request_read][31:0];
+  assign request_lane = request_head[32];
+  assign request_row = request_head[31:0];
 
   // RESULT BUFFER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_write <= 2'd0;
-      result_read <= 2'd0;
-      result_count <= 3'd0;
+      result_write <= 1'b0;
+      result_read <= 1'b0;
+      result_count <= 2'd0;
     end else begin
       if (push_result) begin
-        result_write <= result_write + 2'd1;
+        result_write <= ~result_write;
       end
       if (result_pop) begin
-        result_read <= result_read + 2'd1;
+        result_read <= ~result_read;
       end
-      result_count <= result_count + {2'd0, push_result} - {2'd0, result_pop};
+      result_count <= result_count + {1'b0, push_result} - {1'b0, result_pop};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_result) begin
-      result_buffer[result_write] <= {up_side[UP_SIDE_LAST_ROW], up_side[UP_SIDE_LAST_TILE],
-                                      up_side[UP_SIDE_LANE], up_side[UP_SIDE_VALID +: 2], up_data};
+  for (genvar i = 0; i < UP_RESULT_CREDITS; i++) begin : g_result
+    assign result_load[i] = push_result & (result_write == 1'(i));
+
+    spgemm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[i])
+    );
+
+    logic [RESULT_W-1:0] entry;
+
+    always_ff @(posedge result_clk[i]) begin
+      entry <= {up_side[UP_SIDE_LAST_ROW], up_side[UP_SIDE_LANE], up_side[UP_SIDE_VALID +: 2], up_data};
     end
+
+    assign result_buffer[i] = entry;
   end
 
   assign result_head = result_buffer[result_read];
-  assign result_valid = (result_count != 3'd0);
+  assign result_valid = (result_count != 2'd0);
   assign result_data = result_head[127:0];
   assign result_elements = result_head[129:128];
   assign result_lane = result_head[130];
-  assign result_last_tile = result_head[131];
-  assign result_last_row = result_head[132];
+  assign result_last_row = result_head[131];
 
   // CREDIT RETURN
   always_ff @(posedge clk) begin
@@ -119,10 +152,11 @@ module spgemm_up_receiver
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push_request && request_count == 3'(UP_CREDITS) && !request_pop));
-      assert (!(push_result && result_count == 3'(UP_CREDITS) && !result_pop));
+      assert (!(push_request && request_count == 3'(UP_REQUEST_CREDITS) && !request_pop));
+      assert (!(push_result && result_count == 2'(UP_RESULT_CREDITS) && !result_pop));
       assert (!(request_pop && request_count == 3'd0));
-      assert (!(result_pop && result_count == 3'd0));
+      assert (!(result_pop && result_count == 2'd0));
+      assert (!(push_result && up_side[UP_SIDE_LAST_ROW] && !up_side[UP_SIDE_LAST_TILE]));
       assert (up_side[7:6] == 2'd0 || !up_valid);
     end
   end
