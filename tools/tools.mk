@@ -16,26 +16,38 @@ layout = FLOW_THREADS=$(THREADS) laypnr -exit $(1) > $(2) 2>&1 || { tail -30 $(2
 LAYOUT_VERSION = $(shell laypnr -version 2>&1 | tail -1)
 
 # EQUIVALENCE
-# $(call reference,TOP,SOURCES,LIBRARIES,OUT FILE,REMOVED PORTS)
+# $(call reference,TOP,SOURCES,LIBRARIES,OUT FILE,REMOVED PORTS); the black
+# boxes go to OUT FILE.boxes and the places the RTL leaves open to
+# OUT FILE.findings.
 reference = gatesyn ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach port,$(5),--remove-port $(port)) \
-	-o $(4) $(2) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
-# $(call equivalence_job,TOP,LIBRARIES,CLOCKS,HELD INPUTS,RESETS,JOB FILE):
-# registers may be merged or moved, both designs start from their resets held
-# through the two-flop synchronizers, registers without a reset may take any
-# value after it, scan is held off, and the clocks are unrelated. The
-# synthesis stages in in/stages guide the search.
-equivalence_job = { echo "input_paths: ['in/ref.v', 'in/net.v']"; \
-	echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
-	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(2),'$(lib)'))]"; \
-	echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
-	echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(3),'$(clock)'))]"; \
-	echo "control_rule: off"; echo "constants: {$(4)}"; echo "reset: {$(5)}"; echo "reset_cycles: 4"; \
-	echo "unset_registers: chosen_after_reset"; \
-	echo "hints: ['in/stages']"; echo "budget_wall_s: 1200"; \
-	echo "threads: $(THREADS)"; echo "log_file: equiv.log"; } > $(6)
+	--findings $(4).findings -o $(4) $(2) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+equivalence_libraries = echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(1),'$(lib)'))]"
+equivalence_clocks = echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(1),'$(clock)'))]"
 comma := ,
+
+# $(call rtl_equivalence_job,TOP,REFERENCE,NETLIST,STAGES,LIBRARIES,CLOCKS,RESETS,BUDGET S,JOB FILE), paths
+# from the job folder: from any power-up of each, both designs agree once
+# their resets have been held through the two-flop synchronizers, and
+# registers may be merged or moved. The clocks are unrelated, so glitches and
+# crossings are left to sign-off.
+rtl_equivalence_job = { echo "input_paths:"; echo "  - ['$(2)', '$(2).boxes']"; echo "  - ['$(3)', '$(2).boxes']"; \
+	echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; $(call equivalence_libraries,$(5)); \
+	echo "mode: reset"; echo "golden_x: free"; echo "coarse_cells: true"; \
+	$(call equivalence_clocks,$(6)); echo "control_rule: off"; echo "reset: {$(7)}"; echo "reset_cycles: 4"; \
+	echo "hints: ['$(4)']"; echo "budget_wall_s: $(8)"; \
+	echo "threads: $(THREADS)"; echo "log_file: equiv.log"; } > $(9)
+
+# $(call netlist_equivalence_job,TOP,GOLDEN,CANDIDATE,LIBRARIES,CLOCKS,HELD INPUTS,BUDGET S,JOB FILE):
+# both netlists keep every register under its name, so they are compared
+# register by register from any state.
+netlist_equivalence_job = { echo "input_paths: ['$(2)', '$(3)']"; \
+	echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; $(call equivalence_libraries,$(4)); \
+	echo "registers: paired"; $(call equivalence_clocks,$(5)); echo "control_rule: off"; echo "constants: {$(6)}"; \
+	echo "budget_wall_s: $(7)"; echo "threads: $(THREADS)"; echo "log_file: equiv.log"; } > $(8)
+
 # $(call prove,JOB FOLDER,LOG): the checker refuses links, so it runs in the
-# real folder, with its inputs one folder below.
+# real folder, with its inputs one folder below. Only exit 0 is a proof; no
+# answer within the budget fails as a difference does.
 prove = cd "$$(realpath $(1))" && eqcheck --config job.yaml > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # SIMULATION
