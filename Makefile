@@ -11,7 +11,7 @@ export PLATFORM_DIR
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all ci ci-function ci-early check-divider ci-flow early early-inputs synth-partition floorplan-partition place-partition \
+.PHONY: all ci ci-function ci-early check-divider picture ci-flow early early-inputs synth-partition floorplan-partition place-partition \
 	check-partition targets-partition abstract-partition ir-partition equiv-partition synth-top floorplan-top place-top \
 	check-top targets-top FORCE
 .DELETE_ON_ERROR:
@@ -96,16 +96,36 @@ $(P)/place/ir.rpt: $(P)/place/place.odb flow/$(PARTITION)/ir.tcl
 	FLOW_SDC='$(PARTITION_SDC)' $(call layout,flow/$(PARTITION)/ir.tcl,$(@D)/ir.log)
 	grep -A8 'IR report' $(@D)/ir.log > $@
 
-# The placed netlist, scan held off and the chain outputs taken off, against
-# the RTL.
-$(P)/equiv/passed: $(P)/place/place.odb $(P)/synth/synth.v tools/tools.mk
+# EQUIVALENCE
+# The placed netlist is proved equal to the RTL in two steps. The RTL is
+# proved against the synthesized netlist, guided by the synthesis stages, and
+# the synthesized netlist against the placed one register by register, with
+# scan held off and the chain outputs taken off both.
+# $(call take_off_port,PORT,NETLIST,OUT FILE) fails if any of the port is left.
+take_off_port = perl -0pe 's/,\s*$(1)\s*\)\s*;/);/; s/\n[ \t]*$(1),[ \t]*\n/\n/; \
+	s/\n[ \t]*output[ \t]*(\[[^]]*\])?[ \t]*$(1)[ \t]*;/\n/g; s/\n[ \t]*assign[ \t]+$(1)\b[^;]*;/\n/g; \
+	s/\([ \t]*$(1)(\[\d+\])?[ \t]*\)/()/g' $(2) > $(3) && ! grep -qw '$(1)' $(3)
+EQUIV_RESETS := rst_n: 0$(comma) ring_rst_n: 0
+
+$(P)/equiv/rtl/passed: $(P)/synth/synth.v $(PARTITION_RTL) tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)/in
-	$(call reference,$(PARTITION),$(PARTITION_RTL),$(MACRO_LIBS),$(@D)/in/ref.v,scan_out)
-	sed -e '/^    scan_out,$$/d' -e '/^ output \[3:0\] scan_out;$$/d' -e '/^ assign scan_out\[/d' $(P)/place/place.v > $(@D)/in/net.v
+	$(call reference,$(PARTITION),$(PARTITION_RTL),$(MACRO_LIBS),$(@D)/in/ref.v,)
+	cp $(P)/synth/synth.v $(@D)/in/synth.v
 	cp -r $(P)/synth/stages $(@D)/in/stages
-	$(call equivalence_job,$(PARTITION),$(CELL_LIBS) $(MACRO_LIBS),clk ring_clk,scan_en: 0,rst_n: 0$(comma) ring_rst_n: 0,$(@D)/job.yaml)
+	$(call rtl_equivalence_job,$(PARTITION),in/ref.v,in/synth.v,in/stages,$(CELL_LIBS) $(MACRO_LIBS),clk ring_clk,$(EQUIV_RESETS),200,$(@D)/job.yaml)
 	$(call prove,$(@D),equiv.out)
 	tail -1 $(@D)/equiv.out | tee $@
+
+$(P)/equiv/layout/passed: $(P)/place/place.odb $(P)/synth/synth.v tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call take_off_port,scan_out,$(P)/synth/synth.v,$(@D)/in/synth.v)
+	$(call take_off_port,scan_out,$(P)/place/place.v,$(@D)/in/place.v)
+	$(call netlist_equivalence_job,$(PARTITION),in/synth.v,in/place.v,$(CELL_LIBS) $(MACRO_LIBS),clk ring_clk,scan_en: 0,60,$(@D)/job.yaml)
+	$(call prove,$(@D),equiv.out)
+	tail -1 $(@D)/equiv.out | tee $@
+
+$(P)/equiv/passed: $(P)/equiv/rtl/passed $(P)/equiv/layout/passed
+	cat $^ > $@
 
 synth-partition: $(P)/synth/synth.v
 floorplan-partition: $(P)/floorplan/floorplan.odb
@@ -163,9 +183,8 @@ targets-top: $(T)/place/targets
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, a legal
-# layout and the floorplan and scan targets. The equivalence proof of the
-# placed netlist (equiv-partition) runs beside it while it takes longer than
-# the integration budget allows.
+# layout and the floorplan and scan targets. The CI entry adds the
+# equivalence proof of the placed netlist (equiv-partition).
 ci-flow: check-partition targets-partition
 
 # EARLY SIGN-OFF
@@ -211,3 +230,9 @@ ci-function:
 ci-early: $(P)/place/place.def $(T)/synth/synth.v
 	signoff run signoff/$(PARTITION).toml -j 4 --early $(P)/place/place.def --out $(BUILD)/ci/$(PARTITION).early
 	signoff run signoff/$(TOP).toml -j 4 --early $(T)/synth/synth.v -D partition=$(P)/abstract --out $(BUILD)/ci/$(TOP).early
+
+# PICTURE
+# doc/layout.png is made here from the placed top and committed for the README.
+picture: $(T)/place/place.def $(P)/abstract/$(PARTITION).lef
+	PICTURE_DEF=$(T)/place/place.def PICTURE_LEFS='$(P)/abstract/$(PARTITION).lef' PICTURE_RESOLUTION=0.8 \
+	PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. Findings 1 to 13 came from that review.
 The revised test clocks, read scheduling and error handling were reviewed
-again, which gave cases R2-1 to R2-5. Every fix below is part of the design
-specification. A finding stays open until the run that covers it passes.
+again, which gave cases R2-1 to R2-5. Cases S-1 to S-4 came up while the
+specification, the models and the RTL were written. Every fix below is part
+of the design specification. A finding stays open until the run that covers
+it passes.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ specification. A finding stays open until the run that covers it passes.
      - A four-flit receive buffer per lane drains one element a cycle, under
        per-lane flit credits. Store space is reserved separately by the top.
      - bench run directed, Murphi model link_credit
-     - open
+     - closed (bench run directed, model link_credit)
    * - 2
      - With bursts of several beats for one partition, each later beat waits
        for its transmitter and holds the R channel. A job of 64-entry mask
@@ -36,7 +38,7 @@ specification. A finding stays open until the run that covers it passes.
        transmitter gets two beats within four cycles while another
        destination has space.
      - bench run workload
-     - open
+     - closed (bench run workload: 7.5 of 8 steps a cycle)
    * - 3
      - Column index and value fill the element word, so nothing marks where a
        B row ends. A lane folds the next row's elements into the current pass
@@ -47,7 +49,7 @@ specification. A finding stays open until the run that covers it passes.
        last-flit marker, and the receiver counts the row's valid elements up
        to that flit, so an empty row is one flit with no element.
      - bench run directed, Murphi model link_credit
-     - open
+     - closed (bench runs directed and empty)
    * - 4
      - One shift clock per counter flop puts the phases 1.25 ns apart, outside
        the 2.0 to 3.0 ns window.
@@ -55,7 +57,7 @@ specification. A finding stays open until the run that covers it passes.
      - The shift clocks are Q0, Q2 and their complements, rising 2.5 ns apart
        at 50% duty.
      - own script: phase stagger, divider simulation
-     - open
+     - open: divider simulation passes, phase stagger at the flops not yet measured
    * - 5
      - The divider is reset from a scanned synchronizer. A 0 shifted into it
        clears the counter, the shift clocks stop and the 0 can never be
@@ -65,7 +67,7 @@ specification. A finding stays open until the run that covers it passes.
        is self-correcting.
      - own script: scan shift (a 0101 pattern through the chain that holds the
        top's synchronizer)
-     - open
+     - open: scan shift simulation not yet built
    * - 6
      - With the divider running, two of the four shift clocks are always high,
        so raising ``scan_en`` switches some partitions from a low clock to a
@@ -74,7 +76,7 @@ specification. A finding stays open until the run that covers it passes.
      - Each shift clock passes a clock gate, so every shift clock is low when
        ``scan_en`` changes. R2-1 completes the fix.
      - own script: scan capture (gate-level load, two-pulse capture, unload)
-     - open
+     - open: scan capture test not yet built
    * - 7
      - An errored beat of zeros among the row pointers gives one row a length
        near 4 G, so the job never ends, and another row an offset of 0, which
@@ -83,7 +85,7 @@ specification. A finding stays open until the run that covers it passes.
      - Data from an errored beat is never a pointer or a length. Such rows,
        and rows whose pointers decrease, are empty with length 0 written.
      - bench run errors
-     - open
+     - closed (bench run errors)
    * - 8
      - The reserved M6 band covers the lower 44 um of every SRAM. Without M6
        straps there, each SRAM's lower half is fed through M5 alone and drops
@@ -92,7 +94,7 @@ specification. A finding stays open until the run that covers it passes.
      - Only signal tracks are reserved. The partition's M6 power straps and
        pins continue through the band at their normal pitch.
      - flow: power grid of the partition
-     - open
+     - closed: the SRAM pins drop under 1 mV fed at M6 alone (run p4)
    * - 9
      - A pass's last list entries leave the fold pipeline a few cycles after
        the pass ends. An interlock would stall a 16-entry mask with one late
@@ -101,7 +103,7 @@ specification. A finding stays open until the run that covers it passes.
      - The accumulator read path forwards entries still in the fold pipeline
        or the write packer.
      - bench run directed (stall cycles counted)
-     - open
+     - closed (bench run directed: 0.91 steps a cycle over 240 back-to-back passes)
    * - 10
      - A shared fetch waits for space in a slowly draining lane, and the other
        lane falls below 0.1 merge steps a cycle.
@@ -109,7 +111,7 @@ specification. A finding stays open until the run that covers it passes.
      - A request joins a fetch only if every destination has space when the
        fetch issues. Otherwise it gets a fetch of its own.
      - bench run directed, Murphi model coalescer
-     - open
+     - closed (bench run broadcast, model coalescer)
    * - 11
      - With VDD and VSS alternating on the 50 um array, one bump feeds about
        13.6 mA at 1.25 x power and the top's drop reaches about 3.1%, over its
@@ -119,7 +121,7 @@ specification. A finding stays open until the run that covers it passes.
        2.0% at 1 x), with a dense M8 and M9 mesh and each bump modelled over
        its area.
      - sign-off IR of the top with the bump map
-     - open
+     - open: top not yet at IR analysis
    * - 12
      - About 1,100 wires cross the spine beside the hub against about 450 free
        tracks, so the crossbar cannot stay in the spine.
@@ -128,7 +130,7 @@ specification. A finding stays open until the run that covers it passes.
        drops and repeaters in the channels, and the spine starts at 15 um.
      - flow: global route of the top, timing from the R register to a
        column 0 ``dn_`` register
-     - open
+     - open: global route of the placed top overflowed by 758,370 tracks (run t1)
    * - 13
      - A lockup latch holds the old bit for 5 ns. A 5 ns step (phase 0 into
        phase 2) opens the latch just as the capturing flop clocks.
@@ -136,7 +138,7 @@ specification. A finding stays open until the run that covers it passes.
      - Chains step only between adjacent phases, through the top, column 0
        and column 1, or the top, column 3 and column 2.
      - own script: scan shift, on the routed netlists with clock-tree delays
-     - open
+     - open: scan shift simulation not yet built
    * - R2-1
      - Stopping ``clk`` at an arbitrary divider state leaves two shift clocks
        high, because a clock gate whose clock is high when its enable drops
@@ -146,7 +148,7 @@ specification. A finding stays open until the run that covers it passes.
        more turn with every gate closed and rests at 1111 with every gated
        shift clock low.
      - own script: scan capture, divider simulation
-     - open
+     - open: divider simulation passes (run d1), scan capture test not yet built
    * - R2-2
      - Reserving the receive buffer when a read issues allows one read in
        flight per lane, 10.2 GB/s of the 51.2 GB/s channel at 100 ns latency
@@ -156,7 +158,7 @@ specification. A finding stays open until the run that covers it passes.
        as flits leave, a beat queue per transmitter absorbs bunched beats, and
        reads are spaced four cycles per partition and eight per lane.
      - bench run workload at a long memory latency, Murphi model link_credit
-     - open
+     - closed (bench run workload, memory latency 30 to 80 cycles)
    * - R2-3
      - A burst that pulses the phases in the order 0, 1, 2, 3 makes the step
        from the top into column 3 a 7.5 ns forward step, which loses a bit in
@@ -165,7 +167,7 @@ specification. A finding stays open until the run that covers it passes.
      - Every burst starts and ends at state 1111, so the phases pulse in the
        order 2, 3, 0, 1 and that step is 2.5 ns backward.
      - own script: scan shift through every chain
-     - open
+     - open: divider simulation shows the order 2, 3, 0, 1 (run d1), scan shift simulation not yet built
    * - R2-4
      - Elements of an errored data beat are still used, as B row numbers from
        an A beat, and a zero-filled errored B beat inserts products in
@@ -175,7 +177,7 @@ specification. A finding stays open until the run that covers it passes.
        or B beat. The receiver counts a B row's length from its valid
        elements up to the last flit.
      - bench run errors
-     - open
+     - closed (bench run errors)
    * - R2-5
      - The scan ports run on a divided clock whose phase is not available at
        the boundary, so the tester cannot time them.
@@ -183,4 +185,38 @@ specification. A finding stays open until the run that covers it passes.
      - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
        ``scan_in`` and ``scan_out`` are constrained against it.
      - shift-mode timing sign-off of the top
-     - open
+     - open: shift_clk_out is a port and the shift constraints time the scan ports against it, shift-mode timing not yet signed off
+   * - S-1
+     - The job's semiring was written to a top register only, and nothing
+       carried it to the partitions, so every lane ran plus-times.
+     - high
+     - At the start of every job the top sends each lane a configuration
+       flit (kind 6) with the semiring.
+     - bench run semirings
+     - closed (bench run semirings)
+   * - S-2
+     - A request for a busy ring station was passed on with hop 0, so the
+       next station took it and answered it.
+     - medium
+     - A busy station passes such a request with hop 15, so that it leaves
+       the ring unanswered.
+     - bench run registers
+     - closed (bench run registers)
+   * - S-3
+     - With one read for all destinations of a joined fetch, two lanes that
+       ask for the same two B rows in opposite orders deadlock, and a slow
+       lane holds a fast one without bound.
+     - high
+     - A beat is read for each destination whose oldest fetch it is, and a
+       lane left behind gets its own read later.
+     - Murphi models link_credit and coalescer, bench run directed
+     - closed (run m1, bench run directed)
+   * - S-4
+     - The divider rests at state 1111, where the raw phases 0 and 1 are
+       high, so after reset their clock gates keep their power-up enable and
+       two shift clocks can rest high.
+     - high
+     - After reset the divider runs one turn with every gate closed, which
+       clears all four gates.
+     - own script: divider simulation
+     - closed (run d1)

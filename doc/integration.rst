@@ -133,7 +133,9 @@ as follows:
 #. Give the capture pulses on ``clk`` at speed, and hold ``clk`` low again.
 #. Raise ``scan_en`` and shift the result out while the next pattern goes in.
 
-The chain lengths come from the stitched netlists: (pending).
+In the placed netlists each partition chain holds 1,453 flops, and each
+engine chain about 1,230 top flops followed by two partition chains, about
+4,140 flops in all.
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -176,7 +178,9 @@ been built yet.
      - ``func``, ``capture`` and ``shift``
      - partition written, top not yet written
 
-Make target and output folder for the views: (pending).
+``make abstract-partition`` writes the partition's LEF and a Liberty view
+for each corner into ``build/spgemm_partition/abstract``, from the placed
+database. The routed views follow once the partition is routed.
 
 The SRAM and register file views have only a typical corner, so timing in the
 Liberty views that passes through them is an estimate.

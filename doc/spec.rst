@@ -268,7 +268,12 @@ macros counted in, and a 1.4:1 outline whose long side lies on the spine.
      - width sqrt(1.4 x 24,786) = 186 um, height 186 / 1.4 = 133 um
      - 24,738
 
-First synthesis count: (pending).
+First synthesis count: 40,700 cells with two lanes and 20,099 with one. One
+lane comes nearest the planned 25,000, so ``LANES`` is 1, and the engine has
+eight lanes. With registers kept for the sign-off comparison the flow's
+synthesis gives 22,079 cells, so the outline is width = sqrt(1.4 x (22,079 x
+0.156 + 8,989) / 0.52) = 183 um and height 131 um. The flow snaps it to
+183.7 x 131.2 um.
 
 The outline is recomputed from the first synthesis count with the same
 arithmetic, width = sqrt(1.4 x (N x 0.156 + 8,989) / 0.52) for N cells, and is
@@ -738,7 +743,29 @@ deadlock. The link model leaves out wire delays, pointer fetches, AXI errors,
 multi-flit mask tiles, A segments and result rows, and the write channel. The
 coalescer model covers the pointer fetches and the errors.
 
-Findings and decisions from the models: (pending).
+The plan's rule of one read for all destinations of a joined fetch failed in
+both models. Two lanes that ask for the same two B rows in opposite orders
+each join the other's fetch, and each fetch then waits for a lane whose
+older row sits in the other fetch. A slow lane could also hold a fast one
+without bound. The models settled these rules, which the interface
+specification now states:
+
+* A beat of a fetch is read for every destination whose oldest fetch it is,
+  that has room for the beat and is at that beat. A destination left behind
+  gets its own read of the beat later. A lane then waits only for
+  arbitration, at most 3 cycles in the model.
+* A lane has at most as many B-row requests outstanding as its length FIFO
+  is deep, so that FIFO needs no credit.
+* An empty B row takes its place in the read order without a read, and
+  reserves no B FIFO space.
+* The top returns the B FIFO reservation of elements dropped from an errored
+  beat itself.
+* The receiver records a B row's end before it stores the next row's first
+  element.
+
+The two-by-two configuration (two partitions of two lanes) had not finished
+after 10 minutes and was left out. Its cases are covered by the two runs of
+the link model, two partitions of one lane and one partition of two lanes.
 
 Budgets
 -------

@@ -88,8 +88,10 @@ module spgemm_acc_stream #(
     end
   end
 
-  assign rd1_val = cache_val[rd1_par][rd1_idx];
-  assign rd4_val = cache_val[rd4_par][rd4_idx];
+  // Entries past the cache are never read from it, so the index keeps only
+  // the cache's own bits, and no read can leave the array.
+  assign rd1_val = cache_val[rd1_par][rd1_idx[$clog2(CACHE)-1:0]];
+  assign rd4_val = cache_val[rd4_par][rd4_idx[$clog2(CACHE)-1:0]];
 
   // LIST CONTROL
   assign empty_list = tile_end || (list_len == 9'd0);
@@ -162,7 +164,7 @@ module spgemm_acc_stream #(
                    first_bypass ? first_col : cache_col[list_par][0]};
     if (from_cache) begin
       push_entry = {push_last, 1'b1, next_index[3:0], 32'd0,
-                    cache_col[read_par][next_index[3:0]]};
+                    cache_col[read_par][next_index[$clog2(CACHE)-1:0]]};
     end else begin
       push_entry = {push_last, 1'b0, 4'd0, word_elem};
     end
