@@ -4,6 +4,8 @@ BUILD := build
 P := $(BUILD)/$(PARTITION)
 T := $(BUILD)/$(TOP)
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export PLATFORM_DIR
@@ -224,15 +226,16 @@ CI_ONLY := lock,design,bench,mutants
 ci: ci-function ci-flow equiv-partition ci-early check-divider
 
 ci-function:
-	signoff run signoff/$(PARTITION).toml -j 4 --only $(CI_ONLY) --out $(BUILD)/ci/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j 4 --only $(CI_ONLY) --out $(BUILD)/ci/$(TOP)
+	signoff run signoff/$(PARTITION).toml -j 12 --only $(CI_ONLY) --out $(BUILD)/ci/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j 12 --only $(CI_ONLY) --out $(BUILD)/ci/$(TOP)
 
 ci-early: $(P)/place/place.def $(T)/synth/synth.v
 	signoff run signoff/$(PARTITION).toml -j 4 --early $(P)/place/place.def --out $(BUILD)/ci/$(PARTITION).early
 	signoff run signoff/$(TOP).toml -j 4 --early $(T)/synth/synth.v -D partition=$(P)/abstract --out $(BUILD)/ci/$(TOP).early
 
 # PICTURE
-# doc/layout.png is made here from the placed top and committed for the README.
-picture: $(T)/place/place.def $(P)/abstract/$(PARTITION).lef
-	PICTURE_DEF=$(T)/place/place.def PICTURE_LEFS='$(P)/abstract/$(PARTITION).lef' PICTURE_RESOLUTION=0.8 \
+# doc/layout.png is made here from the placed partition and committed for the
+# README. Cells are drawn only at 0.25 um a pixel or finer.
+picture: $(P)/place/place.def
+	PICTURE_DEF=$(P)/place/place.def PICTURE_LEFS= PICTURE_RESOLUTION=0.25 \
 	PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
