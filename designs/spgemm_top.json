@@ -27,6 +27,8 @@
     "rtl/partition/spgemm_up_tx.sv",
     "rtl/partition/spgemm_walker.sv",
     "rtl/top/spgemm_top_pkg.sv",
+    "rtl/top/spgemm_axi_ar_slice.sv",
+    "rtl/top/spgemm_axi_write_slice.sv",
     "rtl/top/spgemm_brow_coalescer.sv",
     "rtl/top/spgemm_dn_transmitter.sv",
     "rtl/top/spgemm_job_control.sv",

@@ -7,7 +7,9 @@ foreach sdc $::env(FLOW_SDC) {
 source $platform/setRC.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+# Congestion would otherwise let cells swell until the hub is packed to
+# 0.99, and legalizing that moved cells by over 100 um after repair.
+global_placement -timing_driven -density 0.60 -routability_max_density 0.85
 
 # SCAN CHAINS
 source flow/spgemm_top/scan.tcl
@@ -17,6 +19,14 @@ source flow/spgemm_top/scan.tcl
 # still need their buffer trees for shift.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# Legalizing the hub moves some repaired cells, so repair once more and
+# legalize the few cells that changed. The spine has area to spare, and
+# this pass also closes the ends that are within reach.
+estimate_parasitics -placement
+set_opt_config -area_per_period 10 -close_reachable 1
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement

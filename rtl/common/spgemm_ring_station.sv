@@ -38,7 +38,12 @@ module spgemm_ring_station (
 
   // CORE SIDE
   logic        request_core;
+  logic        capture;
+  logic        captured;        // request fields held in the core domain
   logic        ack;
+  logic        core_write;
+  logic [7:0]  core_addr;
+  logic [31:0] core_wdata;
   logic [31:0] read_hold;
 
   assign busy = request | response_pending | ack_ring;
@@ -119,21 +124,39 @@ module spgemm_ring_station (
     .q   (request_core)
   );
 
-  assign reg_req = request_core & ~ack & rst_n;
-  assign reg_write = request_write;
-  assign reg_addr = request_addr;
-  assign reg_wdata = request_wdata;
+  // The held request fields are first copied into core registers, and the
+  // access is made from those in the next cycle, so that the crossing ends
+  // on a register and the register file's read mux stays within the core.
+  assign capture = request_core & ~captured & ~ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      captured <= 1'b0;
       ack <= 1'b0;
       read_hold <= 32'd0;
-    end else if (request_core && !ack) begin
+    end else if (capture) begin
+      captured <= 1'b1;
+    end else if (captured) begin
+      captured <= 1'b0;
       ack <= 1'b1;
       read_hold <= reg_rdata;
     end else if (!request_core && ack) begin
       ack <= 1'b0;
     end
   end
+
+  // Request fields hold no reset; captured qualifies them.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      core_write <= request_write;
+      core_addr <= request_addr;
+      core_wdata <= request_wdata;
+    end
+  end
+
+  assign reg_req = captured & rst_n;
+  assign reg_write = core_write;
+  assign reg_addr = core_addr;
+  assign reg_wdata = core_wdata;
 
 endmodule

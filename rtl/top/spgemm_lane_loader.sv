@@ -63,7 +63,10 @@ module spgemm_lane_loader
 
   // Chunk setup
   logic [31:0] setup_end;
-  logic [31:0] setup_length;
+  logic [9:0]  setup_low;        // low bits of the chunk length, with the borrow out
+  logic [22:0] setup_differ;     // upper bits in which end and cursor differ
+  logic        setup_equal;      // upper bits of end and cursor equal
+  logic        setup_next;       // upper bits of end one above those of the cursor
   logic        setup_whole;
 
   // BEAT
@@ -88,8 +91,29 @@ module spgemm_lane_loader
   // Every chunk starts at the cursor. A tile is its mask chunk followed by
   // every A segment of the row; a chunk over 256 entries continues in the next.
   assign setup_end = setup_mask ? m_end : a_end;
-  assign setup_length = setup_end - cursor;
-  assign setup_whole = (setup_length <= 32'd256);
+  // The chunk is whole when end minus cursor is at most 256. Only the low
+  // nine bits are subtracted. The upper bits must then be equal, or one
+  // above with a borrow out of the low bits, which is tested bit by bit
+  // (a run of differing bits from the bottom, the end's top one of them
+  // set), so no carry runs through the upper bits.
+  assign setup_low = {1'b0, setup_end[8:0]} - {1'b0, cursor[8:0]};
+  assign setup_differ = setup_end[31:9] ^ cursor[31:9];
+  assign setup_equal = (setup_differ == 23'd0);
+  always_comb begin
+    setup_next = setup_differ[0];
+    for (int i = 0; i < 22; i++) begin
+      if (setup_differ[i + 1] && !setup_differ[i]) begin
+        setup_next = 1'b0;
+      end
+      if (setup_differ[i] && (setup_end[9 + i] != !setup_differ[i + 1])) begin
+        setup_next = 1'b0;
+      end
+    end
+    if (setup_differ[22] && !setup_end[31]) begin
+      setup_next = 1'b0;
+    end
+  end
+  assign setup_whole = (setup_low[9] ? setup_next : setup_equal) & (~setup_low[8] | (setup_low[7:0] == 8'd0));
 
   // STATE
   always_ff @(posedge clk) begin
@@ -108,7 +132,7 @@ module spgemm_lane_loader
         setup_mask <= 1'b1;
       end else if (phase == PHASE_SETUP) begin
         phase <= setup_mask ? PHASE_MASK : PHASE_A;
-        remaining <= setup_whole ? setup_length[8:0] : 9'd256;
+        remaining <= setup_whole ? setup_low[8:0] : 9'd256;
         started <= 1'b0;
         if (setup_mask) begin
           kind <= setup_whole ? DN_MASK_LAST : DN_MASK;
@@ -174,6 +198,8 @@ module spgemm_lane_loader
   end
 
   // CREDITS
+  // A spend and a return in one cycle cancel, so each counter only steps
+  // by one and never needs an adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_credit <= 2'(LIST_BUFFERS);
@@ -183,8 +209,16 @@ module spgemm_lane_loader
     end else begin
       mask_return_q <= mask_credit_return;
       a_return_q <= a_credit_return;
-      mask_credit <= mask_credit - {1'b0, spend_mask} + {1'b0, mask_return_q};
-      a_credit <= a_credit - {1'b0, spend_a} + {1'b0, a_return_q};
+      if (mask_return_q && !spend_mask) begin
+        mask_credit <= mask_credit + 2'd1;
+      end else if (spend_mask && !mask_return_q) begin
+        mask_credit <= mask_credit - 2'd1;
+      end
+      if (a_return_q && !spend_a) begin
+        a_credit <= a_credit + 2'd1;
+      end else if (spend_a && !a_return_q) begin
+        a_credit <= a_credit - 2'd1;
+      end
     end
   end
 
@@ -196,6 +230,7 @@ module spgemm_lane_loader
       assert (!(assign_valid && phase != PHASE_IDLE));
       assert (!(beat_take && !beat_valid));
       assert (!(taken && phase != PHASE_MASK && phase != PHASE_A));
+      assert (!(phase == PHASE_SETUP && setup_whole != ((setup_end - cursor) <= 32'd256)));
     end
   end
 

@@ -44,10 +44,10 @@ module spgemm_read_issue
   input  logic [LANE_COUNT-1:0][2:0]  list_kind,
   output logic [LANE_COUNT-1:0]       list_take,
 
-  // AXI READ ADDRESS
-  output logic              axi_arvalid,
-  output logic [33:0]       axi_araddr,
-  input  logic              axi_arready,
+  // READ ADDRESSES TO THE AR SLICE
+  output logic              ar_push,
+  output logic [33:0]       ar_addr,
+  input  logic [1:0]        ar_count,
 
   // ISSUED READS
   input  logic              queue_pop,
@@ -62,6 +62,22 @@ module spgemm_read_issue
   localparam int CANDIDATES = LANE_COUNT + 1;   // lane loaders, then the B-row fetch
   localparam int GRANT_W = 5;
 
+  // Registered grant
+  logic [LANE_COUNT-1:0] grant_list;   // lane loader granted in the last cycle, one-hot
+  logic [LANE_COUNT-1:0] grant_list_old;   // and the one before
+  logic [LANE_COUNT-1:0] list_offered;     // loader offers, registered at the spine centre
+  logic              list_pending;     // its read enters the issue stage in this cycle
+  logic [LANE_COUNT-1:0] granted_lanes;   // lanes served by the last grant, for cooling
+  logic [7:0]        granted_parts;
+  logic [7:0]        granted_both;
+
+  // Loader fields chosen by the registered grant
+  logic [2:0]        list_kind_won;
+  logic [2:0]        list_first_won;
+  logic [2:0]        list_last_won;
+  logic              list_chunk_last_won;
+  logic [28:0]       list_beat_won;
+
   // Issue stage
   logic              issue_valid;
   logic              issue_real;       // goes out on AR
@@ -74,20 +90,6 @@ module spgemm_read_issue
   logic [33:0]       issue_addr;
   logic [ENTRY_W-1:0] issue_entry;
 
-  // Address FIFO
-  logic                ar_valid;
-  logic                ar_free;
-  logic                ar_load;
-  logic                ar_push;
-  logic                ar_clk;
-  logic [1:0][33:0]    spare_addr;
-  logic                spare_write;
-  logic                spare_read;
-  logic [1:0]          spare_count;
-  logic                spare_push;
-  logic                spare_pop;
-  logic [1:0]          ar_count;
-
   logic [6:0]        queue_count;
   logic              queue_room;
   logic              read_room;
@@ -96,8 +98,6 @@ module spgemm_read_issue
   logic [LANE_COUNT-1:0] lane_cool;
   logic [7:0]        part_cool;
   logic [7:0]        bdata_parts;
-  logic [7:0]        grant_parts;
-  logic [7:0]        grant_both;
   logic [CANDIDATES-1:0] data_ok;
   logic [CANDIDATES-1:0] data_cool;
   logic [CANDIDATES-1:0] data_choice;
@@ -111,36 +111,41 @@ module spgemm_read_issue
   logic              bptr_ok;
   logic              any_data;
   logic [GRANT_W-1:0] grant_index;
-  logic [LANE_W-1:0] grant_lane;
   logic [LANE_COUNT-1:0] grant_lanes;
 
   // ROOM
-  assign queue_room = ({1'b0, queue_count} + {7'd0, issue_valid}) < 8'(QUEUE_TOTAL);
-  assign read_room = queue_room & (({1'b0, ar_count} + {2'd0, issue_valid & issue_real}) < 3'(AR_DEPTH));
+  // A lane loader's read holds a reservation for one more cycle than the others.
+  assign queue_room = ({1'b0, queue_count} + {7'd0, issue_valid} + {7'd0, list_pending}) < 8'(QUEUE_TOTAL);
+  assign read_room = queue_room
+                   & (({1'b0, ar_count} + {2'd0, issue_valid & issue_real} + {2'd0, list_pending}) < 3'(AR_DEPTH));
 
   // COOLING
   // A partition waits four cycles between beats and a lane eight, unless
-  // no other destination has a beat to take.
+  // no other destination has a beat to take. The counters start from the
+  // registered grant, a cycle late and one lower, and the registered grant
+  // itself covers the cycle in between.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane_cool
-    assign lane_cool[l] = (lane_wait[l] == 3'd0);
+    assign lane_cool[l] = (lane_wait[l] == 3'd0) & ~granted_lanes[l];
   end
   for (genvar p = 0; p < 8; p++) begin : g_part_cool
-    assign part_cool[p] = (part_wait[p] == 3'd0);
+    assign part_cool[p] = (part_wait[p] == 3'd0) & ~granted_parts[p];
     assign bdata_parts[p] = (bdata_sharers[p*LANES +: LANES] != '0);
-    assign grant_parts[p] = (grant_lanes[p*LANES +: LANES] != '0);
-    assign grant_both[p] = (grant_lanes[p*LANES +: LANES] == '1) & (LANES == 2);
+    assign granted_parts[p] = (granted_lanes[p*LANES +: LANES] != '0);
+    assign granted_both[p] = (granted_lanes[p*LANES +: LANES] == '1) & (LANES == 2);
   end
 
   // CANDIDATES
   // The configuration flit of a job goes ahead of every read of that job.
-  assign config_take = config_pending & queue_room;
-  assign seq_ok = seq_valid & read_room & ~config_pending;
-  assign bptr_ok = bptr_valid & read_room & ~config_pending;
+  // The issue stage takes a lane loader's read in the cycle after its grant,
+  // and nothing else then.
+  assign config_take = config_pending & queue_room & ~list_pending;
+  assign seq_ok = seq_valid & read_room & ~config_pending & ~list_pending;
+  assign bptr_ok = bptr_valid & read_room & ~config_pending & ~list_pending;
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_list_ok
-    assign data_ok[l] = list_valid[l] & read_room & ~config_pending;
+    assign data_ok[l] = list_offered[l] & ~grant_list[l] & ~grant_list_old[l] & read_room & ~config_pending;
     assign data_cool[l] = lane_cool[l] & part_cool[l/LANES];
   end
-  assign data_ok[LANE_COUNT] = bdata_valid & (bdata_empty ? queue_room : read_room) & ~config_pending;
+  assign data_ok[LANE_COUNT] = bdata_valid & (bdata_empty ? queue_room : read_room) & ~config_pending & ~list_pending;
   assign data_cool[LANE_COUNT] = ((bdata_sharers & ~lane_cool) == '0) & ((bdata_parts & ~part_cool) == 8'd0);
 
   always_ff @(posedge clk) begin
@@ -167,12 +172,11 @@ module spgemm_read_issue
     end
   end
 
-  assign grant_lane = LANE_W'(grant_index);
   assign any_data = (data_choice != '0);
   assign seq_take = seq_ok;
   assign bptr_take = bptr_ok & ~seq_ok;
   assign data_grant = (any_data & ~seq_ok & ~bptr_ok) ? (CANDIDATES'(1) << grant_index) : '0;
-  assign list_take = data_grant[LANE_COUNT-1:0];
+  assign list_take = grant_list;
   assign bdata_take = data_grant[LANE_COUNT];
   assign grant_lanes = data_grant[LANE_COUNT] ? bdata_lanes : data_grant[LANE_COUNT-1:0];
 
@@ -191,21 +195,59 @@ module spgemm_read_issue
       part_wait <= '0;
     end else begin
       for (int l = 0; l < LANE_COUNT; l++) begin
-        if (grant_lanes[l]) begin
-          lane_wait[l] <= 3'd7;
+        if (granted_lanes[l]) begin
+          lane_wait[l] <= 3'd6;
         end else if (lane_wait[l] != 3'd0) begin
           lane_wait[l] <= lane_wait[l] - 3'd1;
         end
       end
       for (int p = 0; p < 8; p++) begin
-        if (grant_both[p]) begin
-          part_wait[p] <= 3'd7;
-        end else if (grant_parts[p]) begin
-          part_wait[p] <= 3'd3;
+        if (granted_both[p]) begin
+          part_wait[p] <= 3'd6;
+        end else if (granted_parts[p]) begin
+          part_wait[p] <= 3'd2;
         end else if (part_wait[p] != 3'd0) begin
           part_wait[p] <= part_wait[p] - 3'd1;
         end
       end
+    end
+  end
+
+  // REGISTERED GRANT
+  // The lane loaders sit along the spine, so their offers and takes are
+  // registered at the spine centre. An offer seen here is a cycle old, so
+  // a granted loader is held out for the two cycles until its withdrawal
+  // shows. A loader keeps its beat for the cycle in which it sees the take,
+  // so its fields are chosen then, by the registered grant. The other candidates
+  // move on at once and enter the issue stage in the cycle of their grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_offered <= '0;
+      grant_list <= '0;
+      grant_list_old <= '0;
+      granted_lanes <= '0;
+    end else begin
+      list_offered <= list_valid;
+      grant_list <= data_grant[LANE_COUNT-1:0];
+      grant_list_old <= grant_list;
+      granted_lanes <= grant_lanes;
+    end
+  end
+
+  assign list_pending = (grant_list != '0);
+
+  always_comb begin
+    list_kind_won = '0;
+    list_first_won = '0;
+    list_last_won = '0;
+    list_chunk_last_won = 1'b0;
+    list_beat_won = '0;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      list_kind_won = list_kind_won | (list_kind[l] & {3{grant_list[l]}});
+      list_first_won = list_first_won | (list_first[l] & {3{grant_list[l]}});
+      list_last_won = list_last_won | (list_last[l] & {3{grant_list[l]}});
+      list_chunk_last_won = list_chunk_last_won | (list_chunk_last[l] & grant_list[l]);
+      list_beat_won = list_beat_won | (list_beat[l] & {29{grant_list[l]}});
     end
   end
 
@@ -214,7 +256,7 @@ module spgemm_read_issue
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= config_take | seq_take | bptr_take | (data_grant != '0);
+      issue_valid <= list_pending | config_take | seq_take | bptr_take | bdata_take;
     end
   end
 
@@ -224,7 +266,14 @@ module spgemm_read_issue
     issue_first <= 3'd0;
     issue_last <= 3'd0;
     issue_chunk_last <= 1'b0;
-    if (config_take) begin
+    if (list_pending) begin
+      issue_type <= READ_LIST | {1'b0, list_kind_won};
+      issue_lanes <= grant_list;
+      issue_first <= list_first_won;
+      issue_last <= list_last_won;
+      issue_chunk_last <= list_chunk_last_won;
+      issue_offset <= list_beat_won;
+    end else if (config_take) begin
       issue_type <= READ_CONFIG;
       issue_real <= 1'b0;
       issue_lanes <= '1;
@@ -238,7 +287,7 @@ module spgemm_read_issue
       issue_type <= READ_PTR_B;
       issue_lanes <= LANE_COUNT'({bptr_has_hi, bptr_has_lo, bptr_fetch});
       issue_offset <= bptr_offset;
-    end else if (bdata_take) begin
+    end else begin
       issue_type <= bdata_empty ? READ_EMPTY : READ_BROW;
       issue_real <= ~bdata_empty;
       issue_lanes <= bdata_lanes;
@@ -246,13 +295,6 @@ module spgemm_read_issue
       issue_last <= bdata_last;
       issue_chunk_last <= bdata_chunk_last;
       issue_offset <= bdata_beat;
-    end else begin
-      issue_type <= READ_LIST | {1'b0, list_kind[grant_lane]};
-      issue_lanes <= data_grant[LANE_COUNT-1:0];
-      issue_first <= list_first[grant_lane];
-      issue_last <= list_last[grant_lane];
-      issue_chunk_last <= list_chunk_last[grant_lane];
-      issue_offset <= list_beat[grant_lane];
     end
   end
 
@@ -269,65 +311,9 @@ module spgemm_read_issue
     issue_entry[ENTRY_CHUNK] = issue_chunk_last;
   end
 
-  // AR FIFO
-  // An output register with two spare entries behind it. Only the register's
-  // load and the spare count depend on arready, which comes late from the port.
+  // AR SLICE
   assign ar_push = issue_valid & issue_real;
-  assign ar_free = ~ar_valid | axi_arready;
-  assign ar_load = ar_free & ((spare_count != 2'd0) | ar_push);
-  assign spare_push = ar_push & ~(ar_free & (spare_count == 2'd0));
-  assign spare_pop = ar_free & (spare_count != 2'd0);
-  assign ar_count = {1'b0, ar_valid} + spare_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_valid <= 1'b0;
-      spare_write <= 1'b0;
-      spare_read <= 1'b0;
-      spare_count <= 2'd0;
-    end else begin
-      ar_valid <= ar_load | (ar_valid & ~axi_arready);
-      if (spare_push) begin
-        spare_write <= ~spare_write;
-      end
-      if (spare_pop) begin
-        spare_read <= ~spare_read;
-      end
-      spare_count <= spare_count + {1'b0, spare_push} - {1'b0, spare_pop};
-    end
-  end
-
-  // The address shown while arvalid is low is the last one sent.
-  spgemm_clock_gate u_ar_gate (
-    .clk         (clk),
-    .enable      (ar_load),
-    .test_enable (scan_en),
-    .gated_clk   (ar_clk)
-  );
-
-  always_ff @(posedge ar_clk) begin
-    axi_araddr <= (spare_count != 2'd0) ? spare_addr[spare_read] : issue_addr;
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_spare
-    logic        spare_clk;
-    logic [33:0] entry;
-
-    spgemm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (spare_push & (spare_write == 1'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (spare_clk)
-    );
-
-    always_ff @(posedge spare_clk) begin
-      entry <= issue_addr;
-    end
-
-    assign spare_addr[i] = entry;
-  end
-
-  assign axi_arvalid = ar_valid;
+  assign ar_addr = issue_addr;
 
   // QUEUE OF ISSUED READS
   spgemm_read_queue #(
@@ -352,7 +338,6 @@ module spgemm_read_issue
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(spare_push && spare_count == 2'd2 && !spare_pop));
     end
   end
 

@@ -48,47 +48,81 @@ module spgemm_read_queue #(
   end
 
   // HEAD REGISTERS
-  // Entries move up in order: head, next, then the memory from its read pointer.
-  always_comb begin
-    head_valid_next = head_valid;
-    head_load = 1'b0;
-    head_next = next;
-    next_valid_next = next_valid;
-    next_load = 1'b0;
-    next_next = push_entry;
-    take_memory = 1'b0;
-    write_memory = 1'b0;
-    if (pop) begin
-      head_valid_next = next_valid;
-      head_load = 1'b1;
-      next_valid_next = 1'b0;
+  // Entries move up in order: head, next, then the memory from its read
+  // pointer. Pop comes late, from the R channel, so every step is worked
+  // out for both of its values and pop only chooses between them.
+  function automatic logic [8:0] step(input logic popped);
+    logic       head_full;
+    logic       head_fill;
+    logic [1:0] head_source;    // 0 next, 1 memory, 2 push
+    logic       next_full;
+    logic       next_fill;
+    logic       next_source;    // 0 push, 1 memory
+    logic       memory_take;
+    logic       memory_write;
+    head_full = head_valid;
+    head_fill = 1'b0;
+    head_source = 2'd0;
+    next_full = next_valid;
+    next_fill = 1'b0;
+    next_source = 1'b0;
+    memory_take = 1'b0;
+    memory_write = 1'b0;
+    if (popped) begin
+      head_full = next_valid;
+      head_fill = 1'b1;
+      next_full = 1'b0;
     end
-    if (memory_count != 7'd0 && !next_valid_next) begin
-      if (!head_valid_next) begin
-        head_valid_next = 1'b1;
-        head_load = 1'b1;
-        head_next = memory_head;
+    if (memory_count != 7'd0 && !next_full) begin
+      if (!head_full) begin
+        head_full = 1'b1;
+        head_fill = 1'b1;
+        head_source = 2'd1;
       end else begin
-        next_valid_next = 1'b1;
-        next_load = 1'b1;
-        next_next = memory_head;
+        next_full = 1'b1;
+        next_fill = 1'b1;
+        next_source = 1'b1;
       end
-      take_memory = 1'b1;
+      memory_take = 1'b1;
     end
     if (push) begin
-      if (memory_count == {6'd0, take_memory} && !head_valid_next) begin
-        head_valid_next = 1'b1;
-        head_load = 1'b1;
-        head_next = push_entry;
-      end else if (memory_count == {6'd0, take_memory} && !next_valid_next) begin
-        next_valid_next = 1'b1;
-        next_load = 1'b1;
-        next_next = push_entry;
+      if (memory_count == {6'd0, memory_take} && !head_full) begin
+        head_full = 1'b1;
+        head_fill = 1'b1;
+        head_source = 2'd2;
+      end else if (memory_count == {6'd0, memory_take} && !next_full) begin
+        next_full = 1'b1;
+        next_fill = 1'b1;
+        next_source = 1'b0;
       end else begin
-        write_memory = 1'b1;
+        memory_write = 1'b1;
       end
     end
+    return {head_full, head_fill, head_source, next_full, next_fill, next_source, memory_take, memory_write};
+  endfunction
+
+  logic [8:0]  step_kept;
+  logic [8:0]  step_popped;
+  logic [8:0]  step_chosen;
+  logic [1:0]  head_select;
+  logic        next_select;
+
+  // A function's reads count for always_comb, not for a continuous assignment.
+  always_comb begin
+    step_kept = step(1'b0);
+    step_popped = step(1'b1);
   end
+  assign step_chosen = pop ? step_popped : step_kept;
+  assign head_valid_next = step_chosen[8];
+  assign head_load = step_chosen[7];
+  assign head_select = step_chosen[6:5];
+  assign next_valid_next = step_chosen[4];
+  assign next_load = step_chosen[3];
+  assign next_select = step_chosen[2];
+  assign take_memory = step_chosen[1];
+  assign write_memory = step_chosen[0];
+  assign head_next = (head_select == 2'd2) ? push_entry : (head_select == 2'd1) ? memory_head : next;
+  assign next_next = next_select ? memory_head : push_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -84,13 +84,9 @@ module spgemm_read_return
   logic         valid_next;
   logic [7:0]   pending_next;
   logic [7:0]   go_next;
-  logic         free_after;
-  logic [TYPE_W-1:0] upcoming_type;
-  logic         upcoming_synthetic;
   logic         data_clk;
   logic [511:2] beat_upper;
   logic [1:0]   beat_lower;
-  logic         upcoming_valid;
 
   // HEAD DECODE
   assign head_type = queue_head[ENTRY_TYPE +: TYPE_W];
@@ -114,12 +110,14 @@ module spgemm_read_return
   assign load_axi = handshake & queue_head_valid & ~head_synthetic;
   assign load_synthetic = head_synthetic & r_free;
   assign load_config = load_synthetic & (head_type == READ_CONFIG);
-  assign load = load_axi | load_synthetic;
+  assign load = handshake ? (head_synthetic ? r_free : queue_head_valid) : load_synthetic;
   assign queue_pop = load;
   assign error = load_axi & axi_rresp[1];
 
   assign slot_range = (8'hFF << head_first) & (8'hFF >> (3'd7 - head_last));
-  assign slot_valid = (!head_synthetic && !error) ? slot_range : 8'd0;
+  // Taken into the R register only with a load, so the response needs no
+  // qualification by the handshake here.
+  assign slot_valid = (!head_synthetic && !axi_rresp[1]) ? slot_range : 8'd0;
   for (genvar f = 0; f < 4; f++) begin : g_flits
     assign flit_has[f] = slot_valid[2*f] | slot_valid[2*f+1];
     assign send[f] = flit_has[f] | (head_chunk & (head_last[2:1] == 2'(f)));
@@ -131,28 +129,52 @@ module spgemm_read_return
   // there and free again when the transmitter reports the beat sent.
   assign free_next = (free & ~beat_go) | transmitter_done;
 
-  always_comb begin
-    if (load) begin
-      valid_next = 1'b1;
-      pending_next = head_parts;
-    end else if (remaining != 8'd0) begin
-      valid_next = 1'b1;
-      pending_next = remaining;
-    end else begin
-      valid_next = 1'b0;
-      pending_next = 8'd0;
-    end
-  end
-
-  assign go_next = pending_next & free_next;
-
   // R FLOW CONTROL
   // Ready is registered, so it is raised only when the R register is sure to
   // be free in the cycle it applies to, and never for an empty-row entry.
-  assign free_after = ~valid_next | ((pending_next & ~go_next) == 8'd0);
-  assign upcoming_valid = load ? queue_next_valid : queue_head_valid;
-  assign upcoming_type = load ? queue_next_type : head_type;
-  assign upcoming_synthetic = (upcoming_type == READ_EMPTY) | (upcoming_type == READ_CONFIG);
+  // The handshake comes late from the port, so the next state is worked out
+  // both with and without a load, and the load only chooses.
+  function automatic logic [17:0] dispatch(input logic loaded);
+    logic              beat_held;
+    logic [7:0]        pending_parts;
+    logic [7:0]        go_parts;
+    logic              free_after;
+    logic              upcoming_valid;
+    logic [TYPE_W-1:0] upcoming_type;
+    logic              upcoming_synthetic;
+    if (loaded) begin
+      beat_held = 1'b1;
+      pending_parts = head_parts;
+    end else if (remaining != 8'd0) begin
+      beat_held = 1'b1;
+      pending_parts = remaining;
+    end else begin
+      beat_held = 1'b0;
+      pending_parts = 8'd0;
+    end
+    go_parts = pending_parts & free_next;
+    free_after = ~beat_held | ((pending_parts & ~go_parts) == 8'd0);
+    upcoming_valid = loaded ? queue_next_valid : queue_head_valid;
+    upcoming_type = loaded ? queue_next_type : head_type;
+    upcoming_synthetic = (upcoming_type == READ_EMPTY) | (upcoming_type == READ_CONFIG);
+    return {beat_held, pending_parts, go_parts, free_after & ~(upcoming_valid & upcoming_synthetic)};
+  endfunction
+
+  logic [17:0] dispatch_loaded;
+  logic [17:0] dispatch_idle;
+  logic [17:0] dispatch_chosen;
+  logic        ready_next;
+
+  // A function's reads count for always_comb, not for a continuous assignment.
+  always_comb begin
+    dispatch_loaded = dispatch(1'b1);
+    dispatch_idle = dispatch(1'b0);
+  end
+  assign dispatch_chosen = load ? dispatch_loaded : dispatch_idle;
+  assign valid_next = dispatch_chosen[17];
+  assign pending_next = dispatch_chosen[16:9];
+  assign go_next = dispatch_chosen[8:1];
+  assign ready_next = dispatch_chosen[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +184,7 @@ module spgemm_read_return
       beat_go <= 8'd0;
       free <= 8'hFF;
     end else begin
-      axi_rready <= free_after & ~(upcoming_valid & upcoming_synthetic);
+      axi_rready <= ready_next;
       beat_valid <= valid_next;
       pending <= pending_next;
       beat_go <= go_next;

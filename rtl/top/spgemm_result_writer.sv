@@ -30,18 +30,14 @@ module spgemm_result_writer
   input  logic [7:0]         result_last_row,
   output logic [7:0]         result_pop,
 
-  // AXI WRITE
-  output logic               axi_awvalid,
-  output logic [33:0]        axi_awaddr,
-  input  logic               axi_awready,
-  output logic               axi_wvalid,
-  output logic [511:0]       axi_wdata,
-  output logic [63:0]        axi_wstrb,
-  input  logic               axi_wready,
-  input  logic               axi_bvalid,
-  input  logic [1:0]         axi_bresp,
-  input  logic [5:0]         axi_bid,
-  output logic               axi_bready,
+  // WRITES TO THE AXI SLICE
+  output logic               write_valid,
+  input  logic               write_ready,
+  output logic [33:0]        write_addr,
+  output logic [127:0]       write_data,
+  output logic [15:0]        write_words,
+  input  logic               response_valid,
+  input  logic [1:0]         response_status,
 
   // STATUS
   output logic               row_written,
@@ -99,6 +95,9 @@ module spgemm_result_writer
   logic [31:0]               pos_after;
   logic [31:0]               length_row;
   logic                      pop_row;
+  logic                      pop_done;        // a lane finished its row in the last cycle
+  logic [LANE_W-1:0]         pop_lane;
+  logic [7:0]                closing;         // receiver whose last-of-row flit is in work
 
   // Planned write: one AXI write, placed on the bus in the next stage
   logic                      plan_valid;
@@ -117,16 +116,8 @@ module spgemm_result_writer
   logic [127:0]              next_data;
 
   // Output stage
-  logic                      aw_valid;
-  logic                      w_valid;
-  logic [127:0]              w_data_n;        // complement, repeated over the four quarters of the bus
-  logic [15:0]               w_words_n;       // complement of the strobe of each 32-bit word
-  logic [33:0]               awaddr_n;
-  logic                      aw_handshake;
-  logic                      w_handshake;
   logic                      out_ready;
   logic                      out_load;
-  logic                      out_clk;
   logic [63:0]               element_first;
   logic [63:0]               element_second;
   logic [31:0]               length;
@@ -141,8 +132,10 @@ module spgemm_result_writer
 
   // PICK
   // An empty-row length goes ahead of result flits. A receiver's head is
-  // stale in the cycle its pop is on the way.
-  assign offer = result_valid & ~result_pop;
+  // stale in the cycle its pop is on the way. A lane's row moves up a cycle
+  // after its last flit, so its receiver sits out the pick until then.
+  assign closing = (work_valid & ~work_empty & work_last_row) ? (8'd1 << (work_lane >> (LANES - 1))) : 8'd0;
+  assign offer = result_valid & ~result_pop & ~closing;
   assign offer_rotated = (offer >> offer_next) | (offer << (4'd8 - {1'b0, offer_next}));
 
   always_comb begin
@@ -292,8 +285,19 @@ module spgemm_result_writer
   end
 
   // ROW STATE
-  // A lane's last-of-row flit moves its next row up. Row data holds no reset,
-  // and each lane's row registers have clock gates in place of load multiplexers.
+  // A lane's last-of-row flit moves its next row up in the cycle after it
+  // finishes. Row data holds no reset, and each lane's row registers have
+  // clock gates in place of load multiplexers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_done <= 1'b0;
+      pop_lane <= '0;
+    end else begin
+      pop_done <= pop_row;
+      pop_lane <= work_lane;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= '0;
@@ -302,7 +306,7 @@ module spgemm_result_writer
       for (int l = 0; l < LANE_COUNT; l++) begin
         logic pop;
         logic fill;
-        pop = pop_row && work_lane == LANE_W'(l);
+        pop = pop_done && pop_lane == LANE_W'(l);
         fill = assign_valid && assign_lane == LANE_W'(l);
         if (pop) begin
           current_valid[l] <= next_valid[l] | fill;
@@ -333,7 +337,7 @@ module spgemm_result_writer
     logic [31:0] next_start_q;
     logic [31:0] next_end_q;
 
-    assign pop = pop_row & (work_lane == LANE_W'(l));
+    assign pop = pop_done & (pop_lane == LANE_W'(l));
     assign fill = assign_valid & (assign_lane == LANE_W'(l));
     // A lane is given a row only while its next row is free, so a fill
     // always writes the next registers, and also the current ones when the
@@ -389,11 +393,8 @@ module spgemm_result_writer
   assign row_space = ~next_valid;
 
   // OUTPUT STAGE
-  // AW and W are raised together and each drops on its own handshake, so a
-  // write enters only when both channels are free.
-  assign aw_handshake = aw_valid & axi_awready;
-  assign w_handshake = w_valid & axi_wready;
-  assign out_ready = (~aw_valid | aw_handshake) & (~w_valid | w_handshake) & (outstanding_count < 5'(WRITES));
+  // A write counts as outstanding from the cycle it enters the slice.
+  assign out_ready = write_ready & (outstanding_count < 5'(WRITES));
   assign out_load = plan_valid & out_ready;
 
   // Placement: an element goes to the half of the quarter that its slot names.
@@ -420,49 +421,17 @@ module spgemm_result_writer
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid <= 1'b0;
-      w_valid <= 1'b0;
-    end else begin
-      aw_valid <= out_load | (aw_valid & ~axi_awready);
-      w_valid <= out_load | (w_valid & ~axi_wready);
-    end
-  end
-
-  // The address shown while awvalid is low is the last one sent. The port
-  // registers hold the complement, because the kit's flip-flops have only an
-  // inverted output and synthesis keeps register polarity, so the pins need
-  // no inverter a bit.
-  spgemm_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    awaddr_n <= ~(((plan_kind == WRITE_LENGTH) ? c_len_base : c_elem_base) + {5'd0, plan_offset});
-    w_data_n <= ~out_data;
-    w_words_n <= ~out_words;
-  end
-
-  assign axi_awaddr = ~awaddr_n;
-
-  assign axi_awvalid = aw_valid;
-  assign axi_wvalid = w_valid;
-  assign axi_wdata = {4{~w_data_n}};
-  for (genvar i = 0; i < 16; i++) begin : g_strobe
-    assign axi_wstrb[4*i +: 4] = {4{~w_words_n[i]}};
-  end
+  assign write_valid = plan_valid & (outstanding_count < 5'(WRITES));
+  assign write_addr = ((plan_kind == WRITE_LENGTH) ? c_len_base : c_elem_base) + {5'd0, plan_offset};
+  assign write_data = out_data;
+  assign write_words = out_words;
 
   // RESPONSES
   // Writes complete in order, so the offset of each outstanding write is kept for the error report.
-  assign b_handshake = axi_bvalid & axi_bready;
+  assign b_handshake = response_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_bready <= 1'b0;
       outstanding_write <= 4'd0;
       outstanding_read <= 4'd0;
       outstanding_count <= 5'd0;
@@ -470,14 +439,13 @@ module spgemm_result_writer
       write_error_base <= BASE_C_ELEM;
       write_error_offset <= '0;
     end else begin
-      axi_bready <= 1'b1;
       write_error <= 1'b0;
       if (out_load) begin
         outstanding_write <= outstanding_write + 4'd1;
       end
       if (b_handshake && outstanding_count != 5'd0) begin
         outstanding_read <= outstanding_read + 4'd1;
-        write_error <= axi_bresp[1];
+        write_error <= response_status[1];
         write_error_base <= outstanding_addr[outstanding_read][OFFSET_W] ? BASE_C_LEN : BASE_C_ELEM;
         write_error_offset <= outstanding_addr[outstanding_read][OFFSET_W-1:0];
       end
@@ -504,7 +472,7 @@ module spgemm_result_writer
     assign outstanding_addr[i] = entry;
   end
 
-  assign idle = ~empty_held & ~work_valid & ~plan_valid & ~aw_valid & ~w_valid & (outstanding_count == 5'd0);
+  assign idle = ~empty_held & ~work_valid & ~plan_valid & (outstanding_count == 5'd0);
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -512,8 +480,6 @@ module spgemm_result_writer
       assert (!(work_valid && !work_empty && !current_valid[work_lane]));
       assert (!(assign_valid && next_valid[assign_lane]));
       assert (!(plan_valid && plan_kind == WRITE_ELEMENTS && plan_two && plan_slot[2:0] == 3'd7));
-      assert (!(b_handshake && axi_bid != 6'd0));
-      assert (!(b_handshake && axi_bresp == 2'b01));
       assert (LANES == 2 || (result_lane & result_valid) == 8'd0);
     end
   end

@@ -169,6 +169,9 @@ module spgemm_top
 
   // ISSUED READS AND THE R REGISTER
   logic [33:0]         araddr_beat;
+  logic                ar_push;
+  logic [33:0]         ar_addr;
+  logic [1:0]          ar_count;
   logic                queue_pop;
   logic                queue_head_valid;
   logic [ENTRY_W-1:0]  queue_head;
@@ -214,6 +217,13 @@ module spgemm_top
   logic [7:0]          result_last_row;
   logic [7:0]          result_pop;
   logic [33:0]         awaddr_beat;
+  logic                write_valid;
+  logic                write_ready;
+  logic [33:0]         write_addr;
+  logic [127:0]        write_data;
+  logic [15:0]         write_words;
+  logic                response_valid;
+  logic [1:0]          response_status;
 
   // SHIFT CLOCK DIVIDER
   spgemm_shift_divider u_shift_divider (
@@ -602,14 +612,27 @@ module spgemm_top
     .list_chunk_last  (list_chunk_last),
     .list_kind        (list_kind),
     .list_take        (list_take),
-    .axi_arvalid      (axi_arvalid),
-    .axi_araddr       (araddr_beat),
-    .axi_arready      (axi_arready),
+    .ar_push          (ar_push),
+    .ar_addr          (ar_addr),
+    .ar_count         (ar_count),
     .queue_pop        (queue_pop),
     .queue_head_valid (queue_head_valid),
     .queue_head       (queue_head),
     .queue_next_valid (queue_next_valid),
     .queue_next_type  (queue_next_type)
+  );
+
+  // AXI READ ADDRESS SLICE
+  spgemm_axi_ar_slice u_ar_slice (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .push        (ar_push),
+    .push_addr   (ar_addr),
+    .count       (ar_count),
+    .axi_arvalid (axi_arvalid),
+    .axi_araddr  (araddr_beat),
+    .axi_arready (axi_arready)
   );
 
   assign axi_arid = 6'd0;
@@ -729,22 +752,43 @@ module spgemm_top
     .result_lane      (result_lane),
     .result_last_row  (result_last_row),
     .result_pop       (result_pop),
-    .axi_awvalid      (axi_awvalid),
-    .axi_awaddr       (awaddr_beat),
-    .axi_awready      (axi_awready),
-    .axi_wvalid       (axi_wvalid),
-    .axi_wdata        (axi_wdata),
-    .axi_wstrb        (axi_wstrb),
-    .axi_wready       (axi_wready),
-    .axi_bvalid       (axi_bvalid),
-    .axi_bresp        (axi_bresp),
-    .axi_bid          (axi_bid),
-    .axi_bready       (axi_bready),
+    .write_valid      (write_valid),
+    .write_ready      (write_ready),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .write_words      (write_words),
+    .response_valid   (response_valid),
+    .response_status  (response_status),
     .row_written      (row_written),
     .idle             (writes_idle),
     .write_error        (write_error),
     .write_error_base   (write_error_base),
     .write_error_offset (write_error_offset)
+  );
+
+  // AXI WRITE SLICE
+  spgemm_axi_write_slice u_write_slice (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .write_valid     (write_valid),
+    .write_ready     (write_ready),
+    .write_addr      (write_addr),
+    .write_data      (write_data),
+    .write_words     (write_words),
+    .response_valid  (response_valid),
+    .response_status (response_status),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awaddr      (awaddr_beat),
+    .axi_awready     (axi_awready),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wready      (axi_wready),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bresp       (axi_bresp),
+    .axi_bid         (axi_bid),
+    .axi_bready      (axi_bready)
   );
 
   assign axi_awid = 6'd0;
