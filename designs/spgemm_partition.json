@@ -84,6 +84,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=semirings",
       "+test=errors",
       "+test=core_reset",
       "+test=ring_reset",

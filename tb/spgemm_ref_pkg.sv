@@ -458,6 +458,81 @@ package spgemm_ref_pkg;
       end
       return res;
     endfunction
+
+    // MERGE STEPS
+    // One pass of the merge over a mask tile, a product stream and the
+    // accumulator list, by the decision table. Returns the decisions taken
+    // and leaves the new list's columns in list.
+    static function int unsigned pass_steps(ref bit [31:0] tile[$], ref bit [31:0] products[$],
+                                            ref bit [31:0] list[$]);
+      bit [31:0] merged[$];
+      int unsigned decisions = 0;
+      int m = 0;
+      int p = 0;
+      int c = 0;
+      while (p < products.size() || c < list.size()) begin
+        bit p_left = p < products.size();
+        bit c_left = c < list.size();
+        bit m_left = m < tile.size();
+        decisions++;
+        if (c_left && (!p_left || list[c] < products[p])) begin
+          merged.push_back(list[c]);
+          c++;
+        end else if (!m_left || products[p] < tile[m]) begin
+          p++;
+        end else if (products[p] > tile[m]) begin
+          m++;
+        end else begin
+          merged.push_back(products[p]);
+          if (c_left && list[c] == products[p])
+            c++;
+          p++;
+          m++;
+        end
+      end
+      list = merged;
+      return decisions;
+    endfunction
+
+    // Merge steps of a whole job, summed over its rows. known is 0 where the
+    // specification leaves the work open: a row with an empty mask but a
+    // nonempty A row, or an empty A row with a nonempty mask.
+    static function longint unsigned job_steps(memory mem, job j, output bit known);
+      longint unsigned total = 0;
+      bit [31:0] m0, m1, a0, a1, b0, b1;
+      elem_q mask;
+      elem_q arow;
+      elem_q brow;
+      known = 1'b1;
+      for (bit [31:0] r = 0; r < j.row_count; r++) begin
+        bit [31:0] row = j.row_first + r;
+        if (!pointer_pair(mem, j.m_ptr, row, m0, m1) || !pointer_pair(mem, j.a_ptr, row, a0, a1))
+          continue;
+        fiber(mem, j.m_elem, m0, m1, mask);
+        fiber(mem, j.a_elem, a0, a1, arow);
+        if ((mask.size() == 0) != (arow.size() == 0))
+          known = 1'b0;
+        if (mask.size() == 0 || arow.size() == 0)
+          continue;
+        for (int first = 0; first < mask.size(); first += 256) begin
+          bit [31:0] tile[$];
+          bit [31:0] list[$];
+          for (int q = first; q < mask.size() && q < first + 256; q++)
+            tile.push_back(mask[q][31:0]);
+          foreach (arow[n]) begin
+            bit [31:0] k = arow[n][31:0];
+            bit [31:0] products[$];
+            if (k < j.b_rows && pointer_pair(mem, j.b_ptr, k, b0, b1)) begin
+              fiber(mem, j.b_elem, b0, b1, brow);
+              foreach (brow[e])
+                products.push_back(brow[e][31:0]);
+            end
+            total += pass_steps(tile, products, list);
+          end
+        end
+      end
+      return total;
+    endfunction
   endclass
 
   // MODEL SELF-TEST
@@ -541,6 +616,7 @@ package spgemm_ref_pkg;
       bad += check_word("reserved as plus-times", arith::semiring_mul(2'd3, 32'h4000_0000, 32'h4040_0000), 32'h40C0_0000);
 
       bad += rows();
+      bad += steps();
       return bad;
     endfunction
 
@@ -614,6 +690,25 @@ package spgemm_ref_pkg;
       res = model::run(mem, j);
       bad += check_word("errored pointer valid", res.row_valid[0], 0);
       mem.clear_errors();
+      return bad;
+    endfunction
+
+    // Passes of the decision table: inserts and a drop, then a copy, a skip,
+    // a fold and an insert, then copies alone, then nothing at all.
+    static function int steps();
+      bit [31:0] tile[$] = '{2, 9, 11};
+      bit [31:0] products[$] = '{2, 5, 9};
+      bit [31:0] list[$];
+      int bad = 0;
+      bad += check_word("pass of inserts", model::pass_steps(tile, products, list), 3);
+      bad += check_word("pass of inserts list", list.size(), 2);
+      products = '{9, 11};
+      bad += check_word("pass of folds", model::pass_steps(tile, products, list), 4);
+      bad += check_word("pass of folds list", list.size(), 3);
+      products = {};
+      bad += check_word("pass of copies", model::pass_steps(tile, products, list), 3);
+      list = {};
+      bad += check_word("empty pass", model::pass_steps(tile, products, list), 0);
       return bad;
     endfunction
   endclass

@@ -231,6 +231,13 @@ module spgemm_tb;
       reg_write(p + 1, 8'h04, 32'd0);
       reg_write(p + 1, 8'h05, 32'd0);
     end
+
+    // Each station is left holding a read of a counter that must go on
+    // counting, STEPS0 in one half and ROWS0 in the other.
+    for (int p = 0; p < 8; p++) begin
+      expect_reg(p + 1, (p % 2 == 0) ? 8'h04 : 8'h01, 32'd0, '1, "counter after clearing");
+      expect_reg(p + 1, (p % 2 == 0) ? 8'h01 : 8'h04, 32'd0, '1, "counter after clearing");
+    end
   endtask
 
   task automatic read_steps();
@@ -414,6 +421,21 @@ module spgemm_tb;
              t.name, j.row_count, res.products, u_memory.reads, u_memory.writes, duplicates, cycles, status[2]);
   endtask
 
+  // MERGE STEPS OF A JOB
+  task automatic check_steps(test_case t);
+    bit known;
+    longint unsigned want = model::job_steps(mem, t.j, known);
+    longint unsigned got;
+    if (!known) begin
+      fail($sformatf("%s: merge steps asked for a job whose step count is open", t.name));
+      return;
+    end
+    read_steps();
+    got = steps_total();
+    if (got != want)
+      fail($sformatf("%s: lanes' STEPS add to %0d, the decision table gives %0d", t.name, got, want));
+  endtask
+
   // WHOLE JOB
   // One process runs every queued job: it computes the expected result,
   // runs the job and checks it.
@@ -445,12 +467,14 @@ module spgemm_tb;
       arm_memory(t.j, res);
       total = t.work(longest);
       limit = 40000 + total / 4 + 2 * longest;
-      if (clear)
+      if (clear || t.check_steps)
         clear_counters();
       start_job(t.j);
       wait_done(limit, status);
       check_result(t, res, status, core_cycle - job_start_cycle, cycles);
       u_memory.check_addresses = 1'b0;
+      if (t.check_steps)
+        check_steps(t);
       job_cycles[ticket] = cycles;
       ->job_finished;
     end
@@ -510,6 +534,7 @@ module spgemm_tb;
           a_min: 12, a_max: 12, b_min: 32, b_max: 32, empty_pct: 0, outside_pct: 0,
           repeat_pct: 0, special_pct: 0};
     t = generator::random_case("workload", random, 2'd0, s);
+    t.check_steps = 1'b1;
     t.place_all(mem, lay, random);
     run_case(t, cycles, 1'b1);
     read_steps();
@@ -537,6 +562,7 @@ module spgemm_tb;
     bit [7:0] rw_addr[16] = '{8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E,
                               8'h0F, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14};
     bit [31:0] pattern;
+    bit [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h0F0F_5555};
 
     expect_reg(0, 8'h00, TOP_ID, '1, "top ID");
     expect_reg(0, 8'h02, 32'd0, 32'h7, "STATUS after reset");
@@ -567,6 +593,27 @@ module spgemm_tb;
     expect_reg(0, 8'h15, 32'h77, '1, "C_ELEM_HI");
     expect_reg(0, 8'h16, 32'h1234_5678, 32'hFFFF_FFC0, "C_LEN_LO");
     expect_reg(0, 8'h17, 32'hEE, '1, "C_LEN_HI");
+
+    // every bit of every RW register holds a one and a zero
+    foreach (patterns[n]) begin
+      for (int addr = 8'h04; addr <= 8'h17; addr++)
+        if (addr != 8'h07)
+          reg_write(0, 8'(addr), (addr % 2 == 0) ? patterns[n] : ~patterns[n]);
+      for (int addr = 8'h04; addr <= 8'h17; addr++) begin
+        bit [31:0] want = (addr % 2 == 0) ? patterns[n] : ~patterns[n];
+        bit [31:0] mask = '1;
+        if (addr == 8'h07)
+          continue;
+        if (addr >= 8'h08 && addr % 2 == 1)
+          want[31:8] = '0;
+        if (addr >= 8'h08 && addr % 2 == 0)
+          mask = 32'hFFFF_FFC0;
+        expect_reg(0, 8'(addr), want, mask, "RW register pattern");
+      end
+      reg_write(0, 8'h03, patterns[n]);
+      expect_reg(0, 8'h03, patterns[n], 32'h3, "SEMIRING pattern");
+    end
+    reg_write(0, 8'h03, 32'h2);
 
     // read-only and unlisted addresses
     expect_reg(0, 8'h01, 32'd0, '1, "CONTROL reads 0");
@@ -727,6 +774,99 @@ module spgemm_tb;
     run_simple(t);
   endtask
 
+  // FP32 CORNER SUMS
+  // Columns c and 1000+c of every row receive the products series[c] in A
+  // order, each scaled by the row's A value, so every lane folds every
+  // series once in each of the row's two mask tiles.
+  function automatic bit [31:0] power_of_two(int e, bit negative = 1'b0, bit half = 1'b0);
+    return {negative, 8'(127 + e), half, 22'd0};
+  endfunction
+
+  function automatic test_case fp_corners();
+    test_case t = new("plus-times corners", 2'd0);
+    bit [31:0] series[$][$];
+    bit [31:0] one = 32'h3F80_0000;
+    bit [31:0] minus_one = 32'hBF80_0000;
+    bit [31:0] inf = 32'h7F80_0000;
+    bit [31:0] minus_inf = 32'hFF80_0000;
+    bit [31:0] nan = 32'h7FC1_0000;
+    bit [31:0] minus_nan = 32'hFF81_0000;
+    int columns[$];
+    int longest = 0;
+
+    // cancellation down to each bit of the sum
+    for (int k = 1; k <= 24; k++) begin
+      series.push_back('{one, power_of_two(-k), minus_one});
+      series.push_back('{minus_one, power_of_two(-k, 1'b1, k % 2 == 1), one});
+    end
+    series.push_back('{32'h3F81_0000, minus_one});
+    series.push_back('{32'h4001_0000, 32'hC000_0000});
+
+    // NaN and infinity on either side of the add
+    series.push_back('{one, nan});
+    series.push_back('{power_of_two(-3, 1'b1), minus_nan});
+    series.push_back('{inf, nan});
+    series.push_back('{minus_inf, nan});
+    series.push_back('{32'h0000_0000, nan});
+    series.push_back('{32'h8000_0000, minus_nan});
+    series.push_back('{power_of_two(-100), nan});
+    series.push_back('{nan, nan});
+    series.push_back('{nan, one});
+    series.push_back('{one, power_of_two(-20), nan});
+    series.push_back('{inf, minus_inf});
+    series.push_back('{minus_inf, inf, one});
+    series.push_back('{inf, inf});
+    series.push_back('{one, minus_inf});
+    series.push_back('{32'h0000_0000, inf});
+    series.push_back('{inf, 32'h8000_0000});
+
+    // exponents 24 to 28 apart, where the smaller operand decides the rounding
+    for (int d = 24; d <= 28; d++) begin
+      series.push_back('{one, power_of_two(-d, 1'b1)});
+      series.push_back('{one, power_of_two(-d, 1'b1, 1'b1)});
+      series.push_back('{one, power_of_two(-d, 1'b0, 1'b1)});
+      series.push_back('{one, power_of_two(-23), power_of_two(-d)});
+      series.push_back('{one, power_of_two(-23), power_of_two(-d, 1'b1, 1'b1)});
+      series.push_back('{power_of_two(-d, 1'b1, 1'b1), 32'h3FFF_0000});
+    end
+
+    // a lone low bit of either operand breaks a tie 24 binades down
+    for (int k = 3; k <= 23; k++)
+      series.push_back('{one, power_of_two(-k), power_of_two(24)});
+    for (int k = 1; k <= 7; k++)
+      series.push_back('{power_of_two(24), {1'b0, 8'd127, 7'(1 << (7 - k)), 16'd0}});
+
+    foreach (series[c]) begin
+      columns.push_back(c);
+      if (series[c].size() > longest)
+        longest = series[c].size();
+    end
+    for (int c = 500; c < 600; c++)
+      columns.push_back(c);
+    foreach (series[c])
+      columns.push_back(1000 + c);
+    for (int n = 0; n < longest; n++) begin
+      elem_q row;
+      foreach (series[c])
+        if (n < series[c].size())
+          row.push_back(element(c, series[c][n]));
+      foreach (series[c])
+        if (n < series[c].size())
+          row.push_back(element(1000 + c, series[c][n]));
+      t.b.add_row(row);
+    end
+    for (int i = 0; i < 32; i++) begin
+      elem_q arow;
+      bit [31:0] scale = power_of_two((i % 7) - 3, i % 4 == 3);
+      for (int n = 0; n < longest; n++)
+        arow.push_back(element(n, scale));
+      t.m.add_row(mask_of(columns));
+      t.a.add_row(arow);
+    end
+    t.place_all(mem, lay, random);
+    return t;
+  endfunction
+
   // COLUMN TILES AND A SEGMENTS
   task automatic test_tiles();
     test_case t;
@@ -770,6 +910,48 @@ module spgemm_tb;
     end
     t.place_all(mem, lay, random);
     run_simple(t);
+
+    run_simple(fp_corners());
+
+    // merge steps by the decision table over one and two tiles; every tile
+    // starts with a pass over an empty B row and an empty list
+    t = new("tile steps", 2'd1);
+    for (int k = 0; k < 12; k++)
+      t.b.add_row((k % 4 == 0) ? none_row() : generator::random_row(random, random.range(1, 40), 600, 2'd1, 0));
+    for (int i = 0; i < 24; i++) begin
+      elem_q arow;
+      arow.push_back(element((i % 2 == 0) ? 4 * random.range(0, 2) : 12 + i, 32'd1));
+      for (int n = 0; n < random.range(2, 8); n++)
+        arow.push_back(element(random.range(0, 13), 32'(random.range(0, 50))));
+      t.m.add_row(generator::random_row(random, random.range(1, 400), 600, 2'd1, 0));
+      t.a.add_row(arow);
+    end
+    t.check_steps = 1'b1;
+    t.place_all(mem, lay, random);
+    run_simple(t);
+
+    // long last passes of both tiles against a slow write channel, so the
+    // lanes stall with folds of both signs inside the adder
+    t = new("tiles against write stalls", 2'd0);
+    for (int k = 0; k < 4; k++) begin
+      elem_q row;
+      for (int c = 0; c < 100; c++)
+        row.push_back(element(4 * c, generator::random_value(random, 2'd0, 0)));
+      t.b.add_row(row);
+    end
+    for (int i = 0; i < 16; i++) begin
+      elem_q arow;
+      for (int n = 0; n < 4; n++)
+        arow.push_back(element(n, generator::random_value(random, 2'd0, 0)));
+      t.m.add_row(generator::random_row(random, 300, 400, 2'd0, 0));
+      t.a.add_row(arow);
+    end
+    t.place_all(mem, lay, random);
+    u_memory.aw_stall_pct = 85;
+    u_memory.w_stall_pct = 85;
+    run_simple(t);
+    u_memory.aw_stall_pct = 0;
+    u_memory.w_stall_pct = 0;
   endtask
 
   // EMPTY ROWS AND B ROWS
@@ -1036,6 +1218,17 @@ module spgemm_tb;
     run_simple(t);
     mem.clear_errors();
 
+    // Every third mask and A line errored, so that rows end on dropped
+    // elements, some with an even element still held before them.
+    t = generator::random_case("scattered data errors", random, 2'd0, s);
+    t.place_all(mem, lay, random);
+    for (int n = 1; n < 130; n += 3) begin
+      mem.inject_error(t.j.m_elem + 40'd64 * 40'(n), {8{64'h0000_0000_0000_0007}});
+      mem.inject_error(t.j.a_elem + 40'd64 * 40'(n), {8{64'h3F80_0000_0000_0002}});
+    end
+    run_simple(t);
+    mem.clear_errors();
+
     t = generator::random_case("write response error", random, 2'd0, s);
     t.place_all(mem, lay, random);
     u_memory.write_error[(t.j.c_len + 40'd64) >> 6] = 1'b1;
@@ -1056,6 +1249,24 @@ module spgemm_tb;
     bit [31:0] status;
     result res;
     real offsets[7] = '{-45.0, -22.0, -9.0, -3.0, 0.0, 2.0, 6.0};
+    bit [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h0F0F_5555};
+
+    // every counter bit holds a one and a zero until the reset clears it
+    foreach (patterns[n]) begin
+      for (int p = 1; p <= 8; p++) begin
+        reg_write(p, 8'h01, patterns[n]);
+        reg_write(p, 8'h02, ~patterns[n]);
+        reg_write(p, 8'h04, ~patterns[n]);
+        reg_write(p, 8'h05, patterns[n]);
+      end
+      for (int p = 1; p <= 8; p++) begin
+        expect_reg(p, 8'h01, patterns[n], '1, "STEPS0 pattern");
+        expect_reg(p, 8'h02, (lanes == 2) ? ~patterns[n] : 32'd0, '1, "STEPS1 pattern");
+        expect_reg(p, 8'h04, ~patterns[n], '1, "ROWS0 pattern");
+        if (lanes == 2)
+          expect_reg(p, 8'h05, patterns[n], '1, "ROWS1 pattern");
+      end
+    end
 
     u_memory.latency_min = 20;
     u_memory.latency_max = 60;
@@ -1095,7 +1306,9 @@ module spgemm_tb;
     expect_reg(0, 8'h1A, 32'd0, '1, "CYCLES after core reset");
     for (int p = 1; p <= 8; p++) begin
       expect_reg(p, 8'h01, 32'd0, '1, "STEPS0 after core reset");
+      expect_reg(p, 8'h02, 32'd0, '1, "STEPS1 after core reset");
       expect_reg(p, 8'h04, 32'd0, '1, "ROWS0 after core reset");
+      expect_reg(p, 8'h05, 32'd0, '1, "ROWS1 after core reset");
     end
 
     // ring reads that reach the engine around the end of a reset
@@ -1288,7 +1501,37 @@ module spgemm_tb;
         mem.write64(t.j.b_elem + addr_t'(8 * (7 + n)), row1[n]);
       run_simple(t);
     end
+
+    // finding 9 at every distance: each pass folds both list entries, with
+    // zero to four drops between them, so a fold meets its entry one to six
+    // stages behind the pass that wrote it
+    t = new("young entries", 2'd0);
+    for (int k = 0; k < 5; k++) begin
+      elem_q row;
+      row.push_back(element(20, bf(1.0)));
+      for (int n = 0; n < k; n++)
+        row.push_back(element(30 + n, bf(1.0)));
+      row.push_back(element(100, bf(-1.5)));
+      t.b.add_row(row);
+    end
+    t.b.add_row('{element(100, bf(2.0))});
+    t.b.add_row(none_row());
+    for (int i = 0; i < 16; i++) begin
+      elem_q arow;
+      for (int n = 0; n < 48; n++)
+        arow.push_back(element(random.range(0, 6), bf(0.25 * random.range(1, 12))));
+      t.m.add_row(mask_of('{20, 100}));
+      t.a.add_row(arow);
+    end
+    t.check_steps = 1'b1;
+    t.place_all(mem, lay, random);
+    run_simple(t);
   endtask
+
+  function automatic elem_q none_row();
+    elem_q row;
+    return row;
+  endfunction
 
   // Each test runs in a process of its own, which keeps every process small.
   bit test_go = '0;
@@ -1399,7 +1642,7 @@ module spgemm_tb;
 
     mem = new;
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
-    lay = new(40'h9C_4000_0000 + 40'(seed) * 40'h1_0000_0000);
+    lay = new();
     u_memory.mem = mem;
     u_memory.random = new(64'(seed) + 64'd77);
 

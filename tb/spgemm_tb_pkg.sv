@@ -3,19 +3,24 @@ package spgemm_tb_pkg;
   import spgemm_ref_pkg::*;
 
   // ADDRESS ALLOCATION
-  // Every array gets fresh lines, so nothing of an earlier job is reused.
+  // Every array gets a 256 MB region of its own at a random place in the
+  // 40-bit space, at a random line within it, so every address bit takes
+  // both values and nothing of an earlier job is reused.
   class layout;
-    addr_t next_free;
-
-    function new(addr_t start);
-      next_free = start;
-    endfunction
+    bit used[bit [11:0]];
 
     function addr_t allocate(longint unsigned bytes, rng random);
-      addr_t base = next_free;
-      longint unsigned gap = 64 * (1 + random.range(0, 3));
-      next_free = (next_free + addr_t'(bytes) + addr_t'(gap) + 40'd63) & ~40'd63;
-      return base;
+      bit [11:0] region;
+      int lines = int'((64'd1 << 28) / 64) - int'((bytes + 63) / 64) - 1;
+      if (lines < 0)
+        $fatal(1, "array of %0d bytes does not fit a region", bytes);
+      if (used.size() == 4096)
+        $fatal(1, "address space used up");
+      do
+        region = 12'(random.range(0, 4095));
+      while (used.exists(region));
+      used[region] = 1'b1;
+      return {region, 28'(64 * random.range(0, lines))};
     endfunction
   endclass
 
@@ -26,6 +31,7 @@ package spgemm_tb_pkg;
     matrix m;
     matrix b;
     string name;
+    bit    check_steps = 1'b0;   // lanes' STEPS against the decision table
 
     function new(string case_name, bit [1:0] semiring);
       name = case_name;
