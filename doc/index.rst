@@ -11,5 +11,7 @@ documents are these:
   derivations, the clocking, reset, test and scan.
 * Integration notes. What the engine needs from the chip, and the hand-off
   views.
+* Verification. The testbench runs, the reference model and the mutant
+  results.
 * Design review. The failing cases found in the plan, their fixes and the runs
   that cover them.

@@ -770,6 +770,20 @@ module spgemm_tb;
     t.a.add_row('{element(0, 32'h3F80_0000), element(1, 32'h3F80_0000)});
     t.m.add_row(mask_of('{17}));
     t.a.add_row('{element(2, 32'h3F00_0000), element(3, 32'h3EFF_0000)});
+    // infinities and NaNs on either side of the multiply, in every lane
+    t.b.add_row('{element(4, 32'h0000_0000), element(9, 32'h7F80_0000), element(17, 32'h7FC1_0000)});
+    repeat (8) begin
+      t.m.add_row(mask_of('{4, 9, 17}));
+      t.a.add_row('{element(0, 32'h7F80_0000)});
+      t.m.add_row(mask_of('{4, 9, 17}));
+      t.a.add_row('{element(1, 32'hFFC1_0000)});
+      t.m.add_row(mask_of('{4, 9, 17}));
+      t.a.add_row('{element(6, 32'h3F80_0000)});
+      t.m.add_row(mask_of('{4, 9, 17}));
+      t.a.add_row('{element(6, 32'hFF80_0000)});
+      t.m.add_row(mask_of('{4, 9, 17}));
+      t.a.add_row('{element(6, 32'h0000_0000)});
+    end
     t.place_all(mem, lay, random);
     run_simple(t);
   endtask

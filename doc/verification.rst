@@ -1,0 +1,106 @@
+Verification
+============
+
+The engine is verified at the top level by one self-checking testbench
+(``tb/``). A reference model of the engine, bit-exact for all three
+semirings, computes every C element and row length of a job from the
+memory image, and the scoreboard compares each AXI write and the final
+memory against it. The bench also holds every AXI address to the arrays of
+the running job, counts the merge steps of each lane against the decision
+table of the interface specification, and stops on a watchdog.
+
+The partition is tested where it stands, as each of the eight instances in
+the top, through its own design file.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - levels
+   * - workload
+     - sustained full-rate plus-times job, prints the throughput figure, and
+       checks the lanes' STEPS and ROWS counters
+     - both
+   * - registers
+     - every ring register of both levels with bit patterns, read-only and
+       unlisted addresses, writes while busy
+     - top
+   * - semirings
+     - min-plus and or-and, BF16 rounding and special values
+     - both
+   * - tiles
+     - column tiles and A segments past 256, FP32 corner sums (cancellation,
+       NaN and infinity, exponent gaps of 24 to 28, a lone low bit that breaks
+       a rounding tie), merge steps against the decision table, write
+       channel stalls
+     - both
+   * - empty
+     - empty mask, A and B rows
+     - top
+   * - broadcast
+     - one B row needed by all lanes, a slow sharer
+     - top
+   * - random, two seeds
+     - random jobs with random AXI latency and backpressure on every channel
+     - top
+   * - errors
+     - SLVERR on pointers and data of every array, scattered errored mask and
+       A lines, an errored write response, a clean job afterwards
+     - both
+   * - core_reset
+     - a core reset alone in mid-traffic, counters after it, an access in the
+       first cycle after the reset ends
+     - both
+   * - ring_reset
+     - a ring reset alone in mid-traffic, an access in the first cycle after
+       it
+     - both
+   * - directed
+     - the cases of the design review and of the protocol models'
+       counterexamples
+     - top
+
+Every array of a job gets a 256 MB region of its own at a random place in
+the 40-bit address space, so every address bit takes both values.
+
+Mutants
+-------
+
+Mutants join CI at both levels. The partition level runs the workload,
+semirings, errors, core_reset, ring_reset and tiles runs, which keeps its
+mutant check within the CI time.
+
+Three partition mutants survive the present bench. Each is equivalent to
+the design, as the reasoning below shows, so no test can catch it:
+
+* ``spgemm_fp32_add``, ``shift >= 27`` made ``shift >= 26``. At a shift of
+  26 the design keeps the hidden bit as the last bit of the smaller operand
+  and ORs the lost bits into it, which gives 1. The mutant shifts everything
+  out and sets the sticky bit from the nonzero operand, which also gives 1. A
+  zero operand gives 0 both ways.
+* ``spgemm_partition``, bit 2 of the A buffer address inverted. The address
+  multiplexer serves both the write and the read port, so the mutant only
+  permutes the words of the A buffer.
+* ``spgemm_acc_stream``, ``next_index < length`` held true. Entries pushed
+  past the end of the list follow its last entry, after which the merge
+  reads only the finished flag, and the next pass reloads the queue.
+
+At the top level, mutants are placed in one partition instance or in the
+top's own logic, so a corner case must reach every lane to catch a mutant
+in any of them. One top-level survivor is equivalent:
+
+* ``spgemm_head_queue``, a bit of the loaded constant inverted in the
+  accumulator stream's word queue. That queue loads a count of zero, so the
+  changed entry is empty and is written by a push before it is read.
+
+Survivors of earlier runs that were not equivalent each got a test: an AR
+slice entry bit stuck at 1 (arrays at random places in the address space),
+a lost sticky bit in the FP32 adder (a lone low bit that breaks a tie), a
+missing flush of a held element at an errored line end (scattered errored
+lines), a partition register write strobe stuck at 1 (counters left behind
+a read of themselves), and a BF16 NaN test on one operand (infinities and
+NaNs on both sides of the multiply, in every lane).
