@@ -87,7 +87,10 @@ Top units
      - contents
      - placed
    * - AXI manager
-     - AR, R, AW, W and B channels, the queue of issued reads, the R register
+     - AR, R, AW, W and B channels, the queue of issued reads, the R register,
+       and register slices that take the AR, AW, W and B handshakes next to
+       the pins (a three-entry AR buffer, a two-entry AW and W buffer and a
+       B register)
      - hub
    * - job sequencer
      - row pointers, lane assignment, mask and A fetches
@@ -232,7 +235,11 @@ register takes it, with the link idle and credit available:
 
 There is no spare stage, so the R register sits at the centre of the spine
 and the crossbar path to the farthest transmitter must fit in one cycle (see
-Spine and wires).
+Spine and wires). For the same reason the R channel has no register slice.
+Its data lands straight in the R register, and the return logic works out
+its next state both with and without a beat, so ``axi_rvalid`` only selects
+between the two. The other AXI inputs reach only the small slices at the
+pins.
 
 Floorplan
 ---------

@@ -89,3 +89,23 @@ macros. A dash means the stage did not produce the figure.
      - 
      - 
      - `d1 divider <d1-divider.rst>`_
+   * - p5
+     - partition
+     - global placement after the ring station's core-side capture
+     - +40.3
+     - 0
+     - 
+     - 
+     - 
+     - 3,878
+     - `t2 timing <t2-timing.rst>`_
+   * - t2
+     - top
+     - global placement, timing closure
+     - 0.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `t2 timing <t2-timing.rst>`_
