@@ -36,7 +36,7 @@ placement with ideal clocks. No level has been routed or signed off yet.
 | static IR, whole engine | 3% per rail at 1.25x, func and shift | not measured | |
 | hold buffers | under 8% of partition cell area | not measured (no hold repair yet) | |
 | shift phases at the flops | 2.0 to 3.0 ns apart | 2.5 ns at the gates (divider check); flops not measured | run d1 |
-| mutants | at least 85% caught at each level | partition 27 of 30, the 3 survivors equivalent; top passed | sign-off mutant check, CI |
+| mutants | at least 85% caught at each level | partition 27 of 30, the 3 survivors equivalent; top 28 of 30 | sign-off mutant check |
 | sign-off | SIGNOFF PASS in func, shift and capture | not run (no routed database) | |
 
 ## Status
