@@ -30,6 +30,51 @@ layout = db.Layout()
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
 
+# HARDENED BLOCKS
+# The DEF reader finds no macro for a hardened block in the layout tool's
+# abstract LEF and places a dummy of no size, so that a block turned FS lay
+# one block height below its place. Each block instance is placed again
+# from the DEF's location and orientation, with the block's size from its
+# LEF.
+blocks = set()
+for name in arguments.block:
+    block = db.Layout()
+    block.read(name)
+    blocks.add(block.top_cell().name)
+sizes = {}
+for name in arguments.lef:
+    for macro, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+(\S+)\s+BY\s+(\S+)", open(name).read(), re.S):
+        if macro in blocks:
+            sizes[macro] = (float(width), float(height))
+missing = blocks - set(sizes)
+if missing:
+    sys.exit("blocks without a size in the LEF: " + " ".join(sorted(missing)))
+turns = {"N": (0, False), "S": (2, False), "FN": (2, True), "FS": (0, True)}
+definition = open(arguments.def_file).read()
+def_units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", definition).group(1))
+placements = re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", definition)
+for cell_name in sizes:
+    cell = layout.cell(cell_name)
+    if cell is None:
+        continue
+    for instance in list(top.each_inst()):
+        if instance.cell_index == cell.cell_index():
+            instance.delete()
+    width, height = (round(value / layout.dbu) for value in sizes[cell_name])
+    placed = 0
+    for instance_name, master, x, y, orientation in placements:
+        if master != cell_name:
+            continue
+        if orientation not in turns:
+            sys.exit(f"{instance_name}: orientation {orientation} of a hardened block is not handled")
+        turn = db.Trans(*turns[orientation], 0, 0)
+        box = turn * db.Box(0, 0, width, height)
+        left = round(int(x) / def_units / layout.dbu)
+        bottom = round(int(y) / def_units / layout.dbu)
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(*turns[orientation], left - box.left, bottom - box.bottom)))
+        placed += 1
+    print("BLOCK", cell_name, "instances", placed)
+
 # CELL LAYOUTS
 # Every cell but the top and the vias is emptied and filled again, first
 # from each hardened block's own GDS and then from the kit's GDS for the
