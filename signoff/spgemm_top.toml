@@ -50,15 +50,33 @@ modes = ["func", "capture"]
 input_ns = [0.0, 0.5]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops, chains and lockup latches are put in by the floorplan and placement scripts"
+reason = "the scan flops, chains and lockup latches are put in by the floorplan and placement scripts, and the partitions' scan inputs, tied low in the RTL, are joined to the chains; with scan_en low a partition reads none of them"
 
 [[allow]]
 what = "latch"
 names = ["scan_entry_*", "scan_exit_*"]
 reason = "lockup latches at every partition chain's entry and exit, on the launching shift phase"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid*", "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_awid*", "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wlast",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every transaction has ID 0 and one aligned 64-byte beat of an incrementing burst"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid*", "axi_rlast", "axi_bid*", "axi_rresp[0]", "axi_bresp[0]"]
+reason = "with one ID and one-beat bursts the ID and last flag carry nothing, and both error responses set the same sticky bit, so only bit 1 of a response is read"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+reason = "each partition takes both raw resets into two-flop synchronizers of its own, which the partition's sign-off checks"
 
 [[crossing]]
 scheme = "reset"
@@ -84,3 +102,13 @@ scheme = "qualified"
 from = ["u_station.read_hold"]
 to = ["u_station.response_data"]
 reason = "read data held from the acknowledge until the next request, sampled once the synchronized acknowledge is seen"
+
+# Chain 3 of every partition ends on its ring_clk registers. The exit latch
+# is read only by the next scan input, which matters in shift mode alone,
+# where both partition clocks are the same shift clock.
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["u_part*.scan_out"]
+to = ["scan_exit_*_u_part*"]
+reason = "scan data from a partition's ring_clk registers into its exit lockup latch, read only by a scan input while scan_en is low"
