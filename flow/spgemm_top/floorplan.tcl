@@ -126,9 +126,11 @@ proc keep_in {name box members} {
     [expr {100 * [member_area $members] / (($x2 - $x1) * ($y2 - $y1))}] {*}$box]
 }
 
+set strip_height 0.0
 for {set link 0} {$link < 8} {incr link} {
   set members [lmap inst [$block getInsts] {expr {[regexp "^g_link\\\\?\\\[$link\\\\?\\\]\\." [$inst getName]] ? $inst : [continue]}}]
   set strip [expr {$row_height * ceil([member_area $members] / 0.35 / $partition_width / $row_height)}]
+  set strip_height [expr {max($strip_height, $strip)}]
   set x [expr {$column_start + ($link % 4) * ($partition_width + $channel)}]
   if {$link < 4} {
     keep_in link_$link [list $x $spine_bottom [expr {$x + $partition_width}] [expr {$spine_bottom + $strip}]] $members
@@ -137,8 +139,10 @@ for {set link 0} {$link < 8} {incr link} {
   }
 }
 set members [lmap inst [$block getInsts] {expr {[string match u_read_return.* [$inst getName]] ? $inst : [continue]}}]
-set r_bottom [expr {$spine_bottom + 4.0}]
-set r_top [expr {$spine_top - 4.0}]
+# The R register's region stays clear of the strips: where they overlapped,
+# 31 of its hold buffers stood in a strip's region (run t12).
+set r_bottom [expr {$spine_bottom + $strip_height}]
+set r_top [expr {$spine_top - $strip_height}]
 set r_width [expr {$track * ceil([member_area $members] / 0.30 / ($r_top - $r_bottom) / $track)}]
 set r_centre [expr {$width / 2 + 70}]
 keep_in r_register [list [expr {$r_centre - $r_width / 2}] $r_bottom [expr {$r_centre + $r_width / 2}] $r_top] $members
