@@ -1,6 +1,6 @@
 # TOP CLOCK TREE, ROUTE AND GDS
 # Each stage keeps its database and a DEF under $(T)/STAGE.
-.PHONY: cts-top groute-top route-top final-top
+.PHONY: cts-top shift-top groute-top route-top final-top
 
 TOP_LAYOUT_LIBS = $(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib
 TOP_FLOW := flow/$(TOP)/setup.tcl flow/$(TOP)/corners.tcl $(FLOW_LIBRARY) $(TOP_CONSTRAINTS)
@@ -14,11 +14,21 @@ $(T)/cts/cts.odb: $(T)/cts/inputs.sha
 	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_PLACED=$(T)/place/place.odb FLOW_CTS_OPTIONS='$(CTS_OPTIONS_$(TOP))' \
 	$(call layout,flow/$(TOP)/cts.tcl,$(@D)/cts.log)
 
-$(T)/groute/inputs.sha: $(T)/cts/cts.odb FORCE
-	$(call stamp,$(T)/cts/cts.def $(PARTITION_VIEWS) flow/$(TOP)/route.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+# SHIFT HOLD
+# Hold in shift mode is repaired in a session of its own, with the shift
+# constraints alone.
+$(T)/shift/inputs.sha: $(T)/cts/cts.odb FORCE
+	$(call stamp,$(T)/cts/cts.def $(PARTITION_VIEWS) flow/$(TOP)/shift.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+
+$(T)/shift/shift.odb: $(T)/shift/inputs.sha
+	$(top_layout_env) FLOW_SDC=constraints/$(TOP).shift.sdc FLOW_RESULTS=$(@D) FLOW_CTS=$(T)/cts/cts.odb \
+	$(call layout,flow/$(TOP)/shift.tcl,$(@D)/shift.log)
+
+$(T)/groute/inputs.sha: $(T)/shift/shift.odb FORCE
+	$(call stamp,$(T)/shift/shift.def $(PARTITION_VIEWS) flow/$(TOP)/route.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
 
 $(T)/groute/groute.odb: $(T)/groute/inputs.sha
-	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_CTS=$(T)/cts/cts.odb \
+	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_CTS=$(T)/shift/shift.odb \
 	$(call layout,flow/$(TOP)/route.tcl,$(@D)/groute.log)
 
 # DETAILED ROUTE
@@ -46,11 +56,13 @@ $(T)/final/final.gds: $(T)/final/final.def $(VIEWS)/$(PARTITION).gds flow/lib/gd
 	> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 $(T)/cts/cts.def: $(T)/cts/cts.odb ;
+$(T)/shift/shift.def: $(T)/shift/shift.odb ;
 $(T)/groute/groute.def $(T)/groute/groute.guide: $(T)/groute/groute.odb ;
 $(T)/route/route.def: $(T)/route/route.odb ;
 $(T)/final/final.def $(T)/final/final.v $(T)/final/final.spef: $(T)/final/final.odb ;
 
 cts-top: $(T)/cts/cts.odb
+shift-top: $(T)/shift/shift.odb
 groute-top: $(T)/groute/groute.odb
 route-top: $(T)/route/route.odb
 final-top: $(T)/final/final.def $(T)/final/final.gds

@@ -62,9 +62,9 @@ proc report_figures {stage} {
     }
   }
   set slack {}
-  foreach scene [expr {"shift" in $::modes ? {slow fast shift_slow shift_fast} : {slow fast}}] {
+  foreach scene [sta::scenes] {
     foreach side {max min} {
-      lappend slack $scene/$side [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+      lappend slack [$scene name]/$side [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
     }
   }
   puts [format "FIGURES %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f cells %d cell_area %.1f hold_buffers %d hold_share %.2f%% slvt_share %.1f%% %s" \
