@@ -1,6 +1,6 @@
 # TOP CLOCK TREE, ROUTE AND GDS
 # Each stage keeps its database and a DEF under $(T)/STAGE.
-.PHONY: cts-top shift-top groute-top route-top final-top
+.PHONY: cts-top shift-top groute-top route-top eco-top final-top
 
 TOP_LAYOUT_LIBS = $(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib
 TOP_FLOW := flow/$(TOP)/setup.tcl flow/$(TOP)/corners.tcl $(FLOW_LIBRARY) $(TOP_CONSTRAINTS)
@@ -41,12 +41,21 @@ $(T)/route/route.odb: $(T)/route/inputs.sha
 	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_GROUTE=$(T)/groute/groute.odb FLOW_GUIDES=$(T)/groute/groute.guide \
 	$(call layout,flow/$(TOP)/droute.tcl,$(@D)/route.log)
 
+# ECO
+# Repair on extracted wires, routed again in place.
+$(T)/eco/inputs.sha: $(T)/route/route.odb FORCE
+	$(call stamp,$(T)/route/route.def flow/$(TOP)/eco.tcl tools/hooks/eco.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+
+$(T)/eco/eco.odb: $(T)/eco/inputs.sha
+	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/route/route.odb \
+	$(call layout,flow/$(TOP)/eco.tcl,$(@D)/eco.log)
+
 # FINAL
-$(T)/final/inputs.sha: $(T)/route/route.odb FORCE
-	$(call stamp,$(T)/route/route.def flow/$(TOP)/final.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+$(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
+	$(call stamp,$(T)/eco/eco.def flow/$(TOP)/final.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
 
 $(T)/final/final.odb: $(T)/final/inputs.sha
-	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/route/route.odb \
+	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/eco/eco.odb \
 	$(call layout,flow/$(TOP)/final.tcl,$(@D)/final.log)
 
 # GDS
@@ -59,10 +68,12 @@ $(T)/cts/cts.def: $(T)/cts/cts.odb ;
 $(T)/shift/shift.def: $(T)/shift/shift.odb ;
 $(T)/groute/groute.def $(T)/groute/groute.guide: $(T)/groute/groute.odb ;
 $(T)/route/route.def: $(T)/route/route.odb ;
+$(T)/eco/eco.def: $(T)/eco/eco.odb ;
 $(T)/final/final.def $(T)/final/final.v $(T)/final/final.spef: $(T)/final/final.odb ;
 
 cts-top: $(T)/cts/cts.odb
 shift-top: $(T)/shift/shift.odb
 groute-top: $(T)/groute/groute.odb
 route-top: $(T)/route/route.odb
+eco-top: $(T)/eco/eco.odb
 final-top: $(T)/final/final.def $(T)/final/final.gds
