@@ -198,11 +198,13 @@ pdngen
 # The M5 straps under the M7 straps ran to within 0.1 um of the partitions'
 # pin edges, where the wires leave the pins on M5, and left 206 violations
 # that detailed routing could not move (run t13). They now end 1.35 um
-# inside the spine, as the other M5 straps do, and their vias below M7
-# there go with them.
+# inside the spine, as the other M5 straps do, and their vias and via pads
+# below M7 there go with them.
 proc trim_straps {bottom top reach} {
   set block [ord::get_db_block]
-  set m5 [[ord::get_db_tech] findLayer M5]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set near [expr {$reach / 3}]
   set trimmed {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -212,8 +214,8 @@ proc trim_straps {bottom top reach} {
         }
         set y1 [$sbox yMin]
         set y2 [$sbox yMax]
-        set new_y1 [expr {$y1 >= $bottom && $y1 < $bottom + $reach ? $bottom + $reach : $y1}]
-        set new_y2 [expr {$y2 <= $top && $y2 > $top - $reach ? $top - $reach : $y2}]
+        set new_y1 [expr {$y1 >= $bottom && $y1 < $bottom + $near ? $bottom + $reach : $y1}]
+        set new_y2 [expr {$y2 <= $top && $y2 > $top - $near ? $top - $reach : $y2}]
         if {$new_y1 != $y1 || $new_y2 != $y2} {
           odb::dbSBox_create $swire $m5 [$sbox xMin] $new_y1 [$sbox xMax] $new_y2 [$sbox getWireShapeType]
           lappend trimmed [list $net_name [$sbox xMin] [$sbox xMax]]
@@ -222,26 +224,32 @@ proc trim_straps {bottom top reach} {
       }
     }
   }
+  set pads [lmap name {M3 M4 M6} {$tech findLayer $name}]
   set removed 0
   foreach strap $trimmed {
     lassign $strap net_name x1 x2
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox xMax] <= $x1 || [$sbox xMin] >= $x2} {
+        if {[$sbox xMax] <= $x1 || [$sbox xMin] >= $x2} {
           continue
         }
         if {!([$sbox yMax] > $bottom && [$sbox yMin] < $bottom + $reach) && !([$sbox yMax] > $top - $reach && [$sbox yMin] < $top)} {
           continue
         }
-        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-        if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6}} {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set below_m7 [expr {[[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6}}]
+        } else {
+          set below_m7 [expr {[$sbox getTechLayer] in $pads}]
+        }
+        if {$below_m7} {
           odb::dbSBox_destroy $sbox
           incr removed
         }
       }
     }
   }
-  puts "STRAPS [llength $trimmed] M5 straps trimmed at the pin edges, $removed vias removed"
+  puts "STRAPS [llength $trimmed] M5 straps trimmed at the pin edges, $removed vias and pads removed"
 }
 trim_straps [expr {round($spine_bottom * $dbu)}] [expr {round($spine_top * $dbu)}] [expr {round(1.35 * $dbu)}]
 
