@@ -6,10 +6,8 @@
 
 FIGURES_PARTITION_DB ?= $(P)/final/final.odb
 FIGURES_PARTITION_SPEF ?= $(P)/final/final.spef
-# The top is not routed yet: its global route stands in, with estimated
-# parasitics, until it is.
-FIGURES_TOP_DB ?= $(T)/groute/groute.odb
-FIGURES_TOP_SPEF ?=
+FIGURES_TOP_DB ?= $(T)/final/final.odb
+FIGURES_TOP_SPEF ?= $(T)/final/final.spef
 FIGURES_PARTITION_DIR := $(P)/figures
 FIGURES_TOP_DIR := $(T)/figures
 
