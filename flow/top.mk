@@ -44,10 +44,10 @@ $(T)/route/route.odb: $(T)/route/inputs.sha
 # ECO
 # Repair on extracted wires, routed again in place.
 $(T)/eco/inputs.sha: $(T)/route/route.odb FORCE
-	$(call stamp,$(T)/route/route.def flow/$(TOP)/eco.tcl tools/hooks/eco.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+	$(call stamp,$(T)/route/route.def flow/$(TOP)/eco.tcl tools/hooks/eco.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS) modes=func,shift)
 
 $(T)/eco/eco.odb: $(T)/eco/inputs.sha
-	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/route/route.odb \
+	$(top_layout_env) FLOW_SHIFT_SDC=constraints/$(TOP).shift.sdc FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/route/route.odb \
 	$(call layout,flow/$(TOP)/eco.tcl,$(@D)/eco.log)
 
 # FINAL

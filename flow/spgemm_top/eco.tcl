@@ -6,6 +6,23 @@ define_scenes
 propagate_clocks
 source $platform/setRC.tcl
 
+# SHIFT MODE
+# Hold in shift mode is repaired here again, on extracted wires, because the
+# repairs after the shift stage moved the trees: sign-off read 178 shift
+# ends short by up to 93 ps at SS on run t15, at scan inputs and at the
+# partitions' pins. Three kinds of end are left out of the repair, each
+# because this session reads it otherwise than sign-off, one mode at a
+# time, does. Its data pins, since every flop then shifts through its scan
+# input; the ports whose budgets count from the mean clock arrival, which
+# with both modes loaded takes a register that only the functional clock
+# reaches; and the AXI and ring outputs, for the same reason. With these
+# left out, this session read 196 ends short by up to 99 ps at SS.
+set_mode shift
+set_false_path -hold -to [get_pins */D]
+set_false_path -hold -from [get_ports -filter "direction == input" {axi_* ring_* shift_en rst_n ring_rst_n}]
+set_false_path -hold -to [get_ports -filter "direction == output" {axi_* ring_*}]
+set_mode func
+
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database
 # and routed again in place.
