@@ -221,7 +221,7 @@ check-divider: $(BUILD)/divider/passed
 # Testbench, mutants and design rules at both levels, the partition through
 # global placement with its checks and equivalence proof, the constraints of
 # both levels in every mode, and the divider's own check.
-CI_ONLY := lock,design,bench,mutants
+CI_ONLY := lock,design,bench,mutants,coverage
 
 ci: ci-function ci-flow equiv-partition ci-early check-divider
 

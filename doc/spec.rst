@@ -9,6 +9,10 @@ clocks. Everything seen at the ports and registers is given in the interface
 specification. This document describes how the design meets it, with the
 floorplan, the clocking and the test structure.
 
+The RTL is frozen at commit f7b0de9. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the coverage check
+runs in CI.
+
 Design
 ------
 
@@ -352,7 +356,14 @@ placement.
 The AXI port has about 1,230 signals, more than the 10 um channel between
 ``u_part1`` and ``u_part2`` can take. They run north on M7 over the inner
 halves of those two partitions, which route only to M6, and share that M7 with
-the hub's drops to the south band.
+the hub's drops to the south band. Each south port has one buffer in the
+spine straight above its pin, and the wire between them is left out of
+repair. Buffered by repair instead, these wires took their buffers into the
+centre channel, the only rows within reach, and the router could not close
+the channel (run t12).
+
+The M5 straps end 1.35 um inside the spine, short of the partitions' pin
+edges, so that the wires leaving the partitions' M5 pins have room to turn.
 
 The column logic also needs its area. At each column the two ``up_``
 receivers hold four request flits of 33 bits and two result flits of 137
