@@ -57,7 +57,7 @@ it passes.
      - The shift clocks are Q0, Q2 and their complements, rising 2.5 ns apart
        at 50% duty.
      - own script: phase stagger, divider simulation
-     - open: divider simulation passes; phase stagger at the flops of the placed top 2.06 to 2.97 ns (make check-stagger), the routed top not yet measured
+     - closed: divider simulation passes; phase stagger at the flops of the routed top 2.32 to 2.70 ns (make check-stagger, run t15)
    * - 5
      - The divider is reset from a scanned synchronizer. A 0 shifted into it
        clears the counter, the shift clocks stop and the 0 can never be
@@ -67,7 +67,7 @@ it passes.
        is self-correcting.
      - own script: scan shift (a 0101 pattern through the chain that holds the
        top's synchronizer)
-     - open: 0101 flushed through the synchronizer chains of the routed partition and the placed top (make check-scan-top), the routed top not yet
+     - closed: 0101 flushed through the synchronizer chains of the routed partition and the routed top (make check-scan-top, run t15)
    * - 6
      - With the divider running, two of the four shift clocks are always high,
        so raising ``scan_en`` switches some partitions from a low clock to a
@@ -76,7 +76,7 @@ it passes.
      - Each shift clock passes a clock gate, so every shift clock is low when
        ``scan_en`` changes. R2-1 completes the fix.
      - own script: scan capture (gate-level load, two-pulse capture, unload)
-     - open: capture test passes on the placed top with the routed partitions (make check-scan-capture), the routed top not yet
+     - closed: capture test passes on the routed top (make check-scan-capture, run t15)
    * - 7
      - An errored beat of zeros among the row pointers gives one row a length
        near 4 G, so the job never ends, and another row an offset of 0, which
@@ -121,7 +121,7 @@ it passes.
        2.0% at 1 x), with a dense M8 and M9 mesh and each bump modelled over
        its area.
      - sign-off IR of the top with the bump map
-     - open: on the top's global route before its VSS straps were joined, VDD dropped 2.91% at the top and 3.19% with the partition (make check-ir); not measured since
+     - open: on the routed top, VDD drops 2.70% at the top and 2.98% with the partition, VSS 2.07%, at 1.25 x power (make check-ir, run t16); the sign-off IR check of the top has not ended
    * - 12
      - About 1,100 wires cross the spine beside the hub against about 450 free
        tracks, so the crossbar cannot stay in the spine.
@@ -138,7 +138,7 @@ it passes.
      - Chains step only between adjacent phases, through the top, column 0
        and column 1, or the top, column 3 and column 2.
      - own script: scan shift, on the routed netlists with clock-tree delays
-     - open: scan shift passes on the routed partition and the placed top without delays; with clock-tree delays not yet
+     - open: scan shift passes on the routed netlists of both levels without delays (run t15); with clock-tree delays not yet
    * - R2-1
      - Stopping ``clk`` at an arbitrary divider state leaves two shift clocks
        high, because a clock gate whose clock is high when its enable drops
@@ -148,7 +148,7 @@ it passes.
        more turn with every gate closed and rests at 1111 with every gated
        shift clock low.
      - own script: scan capture, divider simulation
-     - open: divider simulation passes (run d1), capture test passes on the placed top (make check-scan-capture), the routed top not yet
+     - closed: divider simulation passes (run d1), capture test passes on the routed top (make check-scan-capture, run t15)
    * - R2-2
      - Reserving the receive buffer when a read issues allows one read in
        flight per lane, 10.2 GB/s of the 51.2 GB/s channel at 100 ns latency
@@ -167,7 +167,7 @@ it passes.
      - Every burst starts and ends at state 1111, so the phases pulse in the
        order 2, 3, 0, 1 and that step is 2.5 ns backward.
      - own script: scan shift through every chain
-     - open: divider simulation (run d1) and scan shift on the placed top (make check-scan-top) show the order 2, 3, 0, 1, the routed top not yet
+     - closed: divider simulation (run d1) and scan shift on the routed top (make check-scan-top, run t15) show the order 2, 3, 0, 1
    * - R2-4
      - Elements of an errored data beat are still used, as B row numbers from
        an A beat, and a zero-filled errored B beat inserts products in
@@ -185,7 +185,7 @@ it passes.
      - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
        ``scan_in`` and ``scan_out`` are constrained against it.
      - shift-mode timing sign-off of the top
-     - open: shift_clk_out is a port and the shift constraints time the scan ports against it, shift-mode timing not yet signed off
+     - open: the scan ports meet their shift constraints at sign-off (run t16); shift mode still misses hold at TT and FF inside the top
    * - S-1
      - The job's semiring was written to a top register only, and nothing
        carried it to the partitions, so every lane ran plus-times.

@@ -133,9 +133,9 @@ as follows:
 #. Give the capture pulses on ``clk`` at speed, and hold ``clk`` low again.
 #. Raise ``scan_en`` and shift the result out while the next pattern goes in.
 
-In the placed netlists each partition chain holds 1,453 flops, and each
-engine chain about 1,230 top flops followed by two partition chains, about
-4,140 flops in all.
+In the routed netlists of run t16 each partition chain holds 1,463 or 1,464
+flops, and each engine chain about 1,250 top flops followed by two
+partition chains, 4,172 to 4,176 flops in all.
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -159,7 +159,7 @@ constraints into ``build/spgemm_top/final``.
    * - GDS
      - partition; top, merged with the partition's
      - one
-     - partition built and signed off; top built from its first detailed route
+     - partition built and signed off; top built from a clean detailed route (run t16), not signed off
    * - LEF abstract
      - partition
      - one

@@ -97,6 +97,18 @@ in any of them. One top-level survivor is equivalent:
   accumulator stream's word queue. That queue loads a count of zero, so the
   changed entry is empty and is written by a push before it is read.
 
+Four more top-level survivors of the sign-off run on run t15 have no test
+yet, and stand here as misses of the bench:
+
+* ``spgemm_clock_mux`` of ``u_part3``, the shift clock input stuck at 0.
+  The bench never shifts, so only the scan checks use that input, and they
+  were not run on this mutant.
+* ``spgemm_result_writer``, the gate enable of outstanding write 6 stuck
+  at 1.
+* ``spgemm_fifo`` in a partition's up transmitter, the write select of one
+  bit of the result store (bit 294 of 528) stuck at 1.
+* ``spgemm_fold``, ``young_out[0]`` stuck at 1.
+
 Survivors of earlier runs that were not equivalent each got a test: an AR
 slice entry bit stuck at 1 (arrays at random places in the address space),
 a lost sticky bit in the FP32 adder (a lone low bit that breaks a tie), a
@@ -128,14 +140,13 @@ a broken copy of its input (``make check-scan-cases``,
    * - ``check-scan-top``
      - the same for the 16 engine chains, with the chain order, the lockup
        latches and the phase order 2, 3, 0, 1
-     - passes on the placed top with the routed partitions: chains of 4,171
-       to 4,175 flops
+     - passes on the routed top (run t16): chains of 4,172 to 4,176 flops
    * - ``check-scan-capture``
      - loads random bits, gives two capture pulses at speed with
        ``scan_en`` low, unloads, and compares every bit with a second copy
        of the netlist given the same state
-     - passes on the placed top with the routed partitions: 10,559 of 66,765
-       bits changed in capture, every partition clock pulsed exactly twice
+     - passes on the routed top (run t16): 9,801 of 66,781 bits changed in
+       capture, every partition clock pulsed exactly twice
    * - ``check-xprop``
      - runs the top's RTL from unknown state through both resets
      - passes: no control output unknown after reset
@@ -143,7 +154,6 @@ a broken copy of its input (``make check-scan-cases``,
 The capture test proves the sequence of the mode switch and capture, not
 the capture logic itself: both copies share the netlist, and the equivalence
 proofs cover its logic. It runs without delays, and ``ring_clk`` stays low.
-739 bits read unknown in both copies, because the memory model leaves its
+608 bits read unknown in both copies (run t16), because the memory model leaves its
 read register unknown after a cycle without chip enable; they are compared
-as unknown. None of these checks has run on the routed top's netlist with
-clock-tree delays yet.
+as unknown. None of these checks has run with clock-tree delays yet.

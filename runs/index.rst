@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps setup uncertainty,
 ideal clocks before the tree. Area is the placed standard-cell area without
 macros. An empty cell means the stage did not produce the figure. From p6
 on, a routed partition's figures are the flow's own after extraction, but
-for p6d, whose figures are the sign-off command's. The sign-off command
+for p6d and t16, whose figures are the sign-off command's. The sign-off command
 writes its recorded figures to signoff.csv (``signoff run --record``).
 
 .. list-table::
@@ -262,3 +262,43 @@ writes its recorded figures to signoff.csv (``signoff run --record``).
      - 961
      - 14,610
      - `t3 to t12 <t3-clock-tree-and-routing.rst>`_
+   * - t13
+     - top
+     - detailed route, unfinished
+     - met
+     - 0
+     - +5.2
+     - 0
+     - 206
+     - 13,834
+     - `t13 to t16 <t13-clean-route.rst>`_
+   * - t14
+     - top
+     - GDS, grid cut at the trimmed straps
+     - met
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 14,172
+     - `t13 to t16 <t13-clean-route.rst>`_
+   * - t15
+     - top
+     - GDS, first sign-off run stopped for t16
+     - met
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 14,306
+     - `t13 to t16 <t13-clean-route.rst>`_
+   * - t16
+     - top
+     - GDS, whole sign-off
+     - +26.6
+     - 0
+     - -24.0 (shift, FF)
+     - 0
+     - 0
+     - 14,354
+     - `t13 to t16 <t13-clean-route.rst>`_
