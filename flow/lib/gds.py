@@ -103,5 +103,8 @@ missing = [cell.name for cell in merged.each_cell()
 if missing:
     sys.exit("cells without layout: " + " ".join(sorted(missing)))
 
-merged.write(arguments.gds_file)
+# Written without time stamps, so that the same layout gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(arguments.gds_file, save)
 print("GDS", arguments.gds_file, "cells", merged.cells())
