@@ -239,7 +239,7 @@ ci-early: $(P)/place/place.def $(T)/synth/synth.v
 # of them failed.
 OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases \
 	check-flat check-flat-cases check-stagger check-stagger-cases check-figures-partition check-figures-top \
-	check-figures-cases check-ir check-ir-cases
+	check-figures-cases check-ir check-ir-cases check-scan-inert check-scan-inert-cases
 
 signoff:
 	@status=0; \

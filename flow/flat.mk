@@ -109,3 +109,36 @@ check-stagger-cases: $(STAGGER_TOP_FILES)
 	$(call flat_session,flow/check/stagger.tcl,shift,slow,constraints/$(TOP).shift.sdc tests/cases/shift_phase_early.sdc,$(STAGGER_TOP_NETLIST),$(STAGGER_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/stagger,$(FLAT)/cases/stagger/stagger.log)
 	grep '^FAIL slow: shift_clk0 to shift_clk1 ' $(FLAT)/cases/stagger/stagger_slow.rpt
 	grep '^FAIL slow: shift_clk1 to shift_clk2 ' $(FLAT)/cases/stagger/stagger_slow.rpt
+
+# SCAN INERTNESS
+# The proof behind the false paths through the partitions' scan pins in the
+# functional and capture constraints: with scan_en low, the partition's scan
+# inputs reach no register, and at the top the partitions' scan outputs reach
+# only held scan inputs, partition scan inputs and the scan_out ports. It must
+# fail on a partition netlist whose first scan flop takes scan_in[1] as data.
+.PHONY: check-scan-inert check-scan-inert-cases
+SCAN_INERT := $(BUILD)/scan_inert
+SCAN_INERT_PARTITION_NETLIST ?= $(P)/final/final.v
+SCAN_INERT_TOP_NETLIST ?= $(T)/final/final.v
+
+# $(call scan_inert_run,LEVEL,NETLIST,LIBRARIES,LOG)
+scan_inert_run = mkdir -p $(SCAN_INERT) && FLOW_LEVEL=$(1) FLOW_NETLIST=$(2) FLOW_LIBS='$(3)' \
+	$(call layout,flow/check/scan_inert.tcl,$(4))
+
+check-scan-inert:
+	@for file in $(SCAN_INERT_PARTITION_NETLIST) $(SCAN_INERT_TOP_NETLIST) $(VIEWS)/$(PARTITION)_slow.lib; do \
+	test -s $$file || { echo "SCAN INERT FAIL: $$file is missing"; exit 1; }; done
+	@$(call scan_inert_run,partition,$(SCAN_INERT_PARTITION_NETLIST),$(CELL_LIBS) $(MACRO_LIBS),$(SCAN_INERT)/partition.log)
+	@$(call scan_inert_run,top,$(SCAN_INERT_TOP_NETLIST),$(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib,$(SCAN_INERT)/top.log)
+	@grep -h '^func: \|^capture: \|^FAIL \|^SCAN INERT ' $(SCAN_INERT)/partition.log $(SCAN_INERT)/top.log
+	@grep -q '^SCAN INERT PASS partition' $(SCAN_INERT)/partition.log && grep -q '^SCAN INERT PASS top' $(SCAN_INERT)/top.log
+
+check-scan-inert-cases:
+	@mkdir -p $(SCAN_INERT)/cases
+	@tclsh tests/cases/scan_into_data.tcl $(SCAN_INERT_PARTITION_NETLIST) $(SCAN_INERT)/cases/partition.v
+	@$(call scan_inert_run,partition,$(SCAN_INERT)/cases/partition.v,$(CELL_LIBS) $(MACRO_LIBS),$(SCAN_INERT)/cases/partition.log)
+	@grep '^FAIL func: scan data reaches .*/D ' $(SCAN_INERT)/cases/partition.log \
+	|| { echo "SCAN INERT FAIL cases: the moved data pin was not found"; exit 1; }
+	@grep -q '^SCAN INERT FAIL partition' $(SCAN_INERT)/cases/partition.log \
+	|| { echo "SCAN INERT FAIL cases: no verdict"; exit 1; }
+	@echo "SCAN INERT CASES PASS: scan data into a data pin failed" | tee $(SCAN_INERT)/cases/verdict
