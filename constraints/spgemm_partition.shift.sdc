@@ -27,3 +27,15 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 source constraints/spgemm_partition.ports.sdc
+
+# SKEW BETWEEN THE CLOCK PINS
+# At the top, clk and ring_clk reach a partition from two multiplexers of
+# their own, and in flat timing of run t16 ring_clk came to the partition
+# pins up to 230 ps after clk at SS. Every chain passes from the core
+# registers to the ring registers at most once, so the scan inputs of the
+# ring registers that core registers drive get 300 ps more hold margin.
+# They exist only once the chains are stitched.
+set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SI"]
+if {[llength $ring_scan_inputs]} {
+  set_min_delay 300 -from [get_clocks clk] -to $ring_scan_inputs
+}
