@@ -94,6 +94,33 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# SCAN FLOPS IN SHIFT MODE
+# A scan flop whose scan enable is at 1 under the mode's case analysis takes
+# its scan input, so a hold miss at its data pin cannot change what it
+# stores: those data pins have no hold check in shift mode. Every other data
+# pin keeps its check, those of the plain flops and latches among them.
+if {$mode eq "shift"} {
+  set held {}
+  set free 0
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
+    set enable [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend held [get_pins -of_objects $flop -filter "lib_pin_name == D"]
+    } else {
+      incr free
+    }
+  }
+  if {![llength $held]} {
+    lappend failures "no scan flop has its scan enable at 1 in shift mode"
+  } else {
+    set_false_path -hold -to $held
+  }
+  puts "shift: [llength $held] scan flops' data pins without a hold check, $free scan flops with their scan enable not at 1"
+  if {$free} {
+    lappend failures "$free scan flops have their scan enable not at 1 in shift mode"
+  }
+}
+
 # DERATES
 # 5% on every cell and wire. The memories have only a typical view, so their
 # own delays get twice that, as in the partition's constraints.
