@@ -50,6 +50,9 @@ module spgemm_axi_memory (
   bit    read_allowed[line_t];
   bit    write_allowed[bit [37:0]];   // 32-bit word addresses
   bit    write_error[line_t];         // B responses with SLVERR
+  bit    write_error_armed = 1'b0;
+  longint unsigned write_error_number = '0;   // SLVERR for this write, counted from reset
+  bit    write_error_spared[line_t];          // lines that the numbered error skips, 16 writes on
   bit    stray_response = 1'b0;       // drive R and B valid in the first cycle after reset
 
   // RECORD
@@ -59,6 +62,7 @@ module spgemm_axi_memory (
   addr_t       error_addr = '0;
   longint unsigned reads = '0;
   longint unsigned writes = '0;
+  longint unsigned writes_since_reset = '0;
   longint unsigned r_stall_cycles = '0;    // RVALID high, RREADY low
   longint unsigned cycle = '0;
   int unsigned     max_reads_outstanding = '0;
@@ -75,6 +79,7 @@ module spgemm_axi_memory (
   typedef struct {
     addr_t          address;
     bit [1:0]       resp;
+    bit             held;
     longint unsigned due;
   } write_entry_t;
 
@@ -218,6 +223,7 @@ module spgemm_axi_memory (
       writes_outstanding = 0;
       aw_presented = 0;
       w_accepted = 0;
+      writes_since_reset = 0;
       last_due = 0;
       reset_age = 0;
       ar_wait = 1'b0;
@@ -324,7 +330,19 @@ module spgemm_axi_memory (
         perform_write(address, beat);
         entry.address = address;
         entry.resp = write_error.exists(address[39:6]) ? 2'b10 : 2'b00;
+        entry.held = 1'b0;
         entry.due = cycle + longint'(b_delay);
+        // The numbered write is answered once 15 later writes wait behind it,
+        // so that the engine has used every other slot since issuing it.
+        if (write_error_armed && writes_since_reset == write_error_number &&
+            write_error_spared.exists(address[39:6]))
+          write_error_number += 16;
+        else if (write_error_armed && writes_since_reset == write_error_number) begin
+          entry.resp = 2'b10;
+          entry.held = 1'b1;
+          entry.due = cycle + 2000;
+        end
+        writes_since_reset++;
         b_queue.push_back(entry);
       end
 
@@ -363,7 +381,8 @@ module spgemm_axi_memory (
           end
         end
         if (!axi_bvalid || b_done) begin
-          if (b_queue.size() > 0 && b_queue[0].due <= cycle && !draw(b_gap_pct)) begin
+          if (b_queue.size() > 0 && (b_queue[0].due <= cycle || (b_queue[0].held && b_queue.size() >= 16)) &&
+              !draw(b_gap_pct)) begin
             axi_bvalid <= 1'b1;
             axi_bresp <= b_queue[0].resp;
           end else begin

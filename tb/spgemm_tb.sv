@@ -885,6 +885,7 @@ module spgemm_tb;
   task automatic test_tiles();
     test_case t;
     int picked[$];
+    bit [31:0] spread[64];
     int both = 1;
     void'($value$plusargs("both=%d", both));
 
@@ -963,6 +964,33 @@ module spgemm_tb;
     t.place_all(mem, lay, random);
     u_memory.aw_stall_pct = 85;
     u_memory.w_stall_pct = 85;
+    run_simple(t);
+
+    // Columns spread over the whole 32-bit range, so that the upper column
+    // bits of a result flit held in a full up link queue differ from those of
+    // the flits behind it.
+    t = new("high columns against write stalls", 2'd0);
+    for (int n = 0; n < 64; n++)
+      spread[n] = {6'(n), 26'(random.range(0, (1 << 26) - 1))};
+    for (int k = 0; k < 8; k++) begin
+      elem_q row;
+      generator::pick_columns(random, 40, 64, picked);
+      foreach (picked[q])
+        row.push_back(element(spread[picked[q]], generator::random_value(random, 2'd0, 0)));
+      t.b.add_row(row);
+    end
+    for (int i = 0; i < 64; i++) begin
+      elem_q mrow;
+      elem_q arow;
+      generator::pick_columns(random, 16, 64, picked);
+      foreach (picked[q])
+        mrow.push_back(element(spread[picked[q]], 0));
+      for (int n = 0; n < 3; n++)
+        arow.push_back(element(random.range(0, 7), generator::random_value(random, 2'd0, 0)));
+      t.m.add_row(mrow);
+      t.a.add_row(arow);
+    end
+    t.place_all(mem, lay, random);
     run_simple(t);
     u_memory.aw_stall_pct = 0;
     u_memory.w_stall_pct = 0;
@@ -1189,6 +1217,7 @@ module spgemm_tb;
   task automatic test_errors();
     test_case t;
     shape_t s;
+    shape_t slot_shape;
     s = '{rows: 48, b_rows: 40, columns: 128, mask_min: 1, mask_max: 40, a_min: 1, a_max: 8,
           b_min: 1, b_max: 30, empty_pct: 0, outside_pct: 0, repeat_pct: 5, special_pct: 0};
     u_memory.latency_min = 10;
@@ -1248,6 +1277,49 @@ module spgemm_tb;
     u_memory.write_error[(t.j.c_len + 40'd64) >> 6] = 1'b1;
     run_simple(t);
     u_memory.write_error.delete();
+
+    // The engine keeps each outstanding write's offset for the error report
+    // in one of 16 slots, taken in turn from reset. One job runs 16 times into
+    // new C arrays, each time with an error on an element write that lands in
+    // the next slot. Row lengths are spared, because the writes that pass the
+    // errored one may end on the same line of lengths.
+    slot_shape = '{rows: 16, b_rows: 24, columns: 128, mask_min: 8, mask_max: 24, a_min: 2, a_max: 6,
+                  b_min: 4, b_max: 20, empty_pct: 0, outside_pct: 0, repeat_pct: 5, special_pct: 0};
+    t = generator::random_case("write error slots", random, 2'd0, slot_shape);
+    t.place_all(mem, lay, random);
+    write_job(t.j);
+    for (int slot = 0; slot < 16; slot++) begin
+      result res;
+      bit [31:0] status;
+      bit [31:0] cycles;
+      longint unsigned number = u_memory.writes_since_reset + 8;
+      number += longint'((16 + slot - int'(number % 16)) % 16);
+
+      t.name = $sformatf("write error in slot %0d", slot);
+      t.j.c_elem = lay.allocate(8 * t.m.elements() + 8, random);
+      t.j.c_len = lay.allocate(4 * t.m.rows.size() + 4, random);
+      res = model::run(mem, t.j);
+      arm_memory(t.j, res);
+      u_memory.write_error_number = number;
+      u_memory.write_error_spared.delete();
+      for (int n = 0; n < t.m.rows.size(); n += 16)
+        u_memory.write_error_spared[(t.j.c_len + addr_t'(4 * n)) >> 6] = 1'b1;
+      u_memory.write_error_armed = 1'b1;
+
+      // only the C arrays change between the runs
+      reg_write(0, 8'h14, t.j.c_elem[31:0]);
+      reg_write(0, 8'h15, {24'd0, t.j.c_elem[39:32]});
+      reg_write(0, 8'h16, t.j.c_len[31:0]);
+      reg_write(0, 8'h17, {24'd0, t.j.c_len[39:32]});
+      job_start_cycle = core_cycle;
+      reg_write(0, 8'h01, 32'd1);
+      wait_done(100000, status);
+      check_result(t, res, status, core_cycle - job_start_cycle, cycles);
+      u_memory.check_addresses = 1'b0;
+      u_memory.write_error_armed = 1'b0;
+      if (!u_memory.error_seen)
+        fail($sformatf("%s: the job ended before an element write from write %0d on", t.name, number));
+    end
 
     // a clean job afterwards starts with the error cleared
     t = generator::random_case("after errors", random, 2'd0, s);
