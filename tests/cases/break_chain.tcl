@@ -11,6 +11,8 @@
 #                so the flop leaves the chain and the chain stays whole
 #   open         the clock gate's enable is tied high, so its clock runs
 #                whenever the divider does and rests where the divider rests
+#   stuck        the clock multiplexer's shift clock input is tied low, so
+#                its partition pin never sees a shift clock
 
 lassign $argv in_file out_file kind
 set patterns [lrange $argv 3 end]
@@ -32,6 +34,9 @@ switch -- $kind {
   }
   open {
     lassign {ICG* ENA 1'b1} cells pin value
+  }
+  stuck {
+    lassign {AO22* A1 1'b0} cells pin value
   }
   default {
     puts "unknown fault $kind"

@@ -61,20 +61,22 @@ check-scan-capture:
 # Each copy carries one fault, and its check must end in a SCAN FAIL verdict:
 # an open scan input, a flop whose scan enable is tied low, the lockup
 # latches of one forward step made transparent, the divider's phases
-# swapped so that a burst pulses them in the order 0, 1, 2, 3, and the
-# first stage of the top's core reset synchronizer left out of its chain.
+# swapped so that a burst pulses them in the order 0, 1, 2, 3, the first
+# stage of the top's core reset synchronizer left out of its chain, and the
+# shift clock input of u_part3's clk multiplexer tied low.
 # The capture check's copy leaves the gates of shift_clk0 and shift_clk1
 # open, as the divider was planned before the gates, so both clocks rest high
 # and raising scan_en with clk low gives the top and columns 0 and 1 an edge.
 SCAN_CASES := $(SCAN_DIR)/cases
 SCAN_PARTITION_CASES := partition_cut partition_enable
-SCAN_TOP_CASES := top_lockup top_order top_bypass
+SCAN_TOP_CASES := top_lockup top_order top_bypass top_clock
 SCAN_CAPTURE_CASES := capture_open
 scan_fault_partition_cut := cut '*u_acc.cache_col\[7\]*'
 scan_fault_partition_enable := enable 'u_core_reset.stage1*'
 scan_fault_top_lockup := transparent scan_exit_0_u_part0 scan_entry_0_u_part1
 scan_fault_top_order := swap u_shift_gate0.u_icg u_shift_gate2.u_icg u_shift_gate1.u_icg u_shift_gate3.u_icg
 scan_fault_top_bypass := bypass 'u_reset_sync.stage1*'
+scan_fault_top_clock := stuck u_clk_mux_part3.u_mux
 scan_fault_capture_open := open u_shift_gate0.u_icg u_shift_gate1.u_icg
 scan_symptom_capture_open := rises in capture
 
