@@ -10,17 +10,15 @@ source $platform/setRC.tcl
 # Hold in shift mode is repaired here again, on extracted wires, because the
 # repairs after the shift stage moved the trees: sign-off read 178 shift
 # ends short by up to 93 ps at SS on run t15, at scan inputs and at the
-# partitions' pins. Three kinds of end are left out of the repair, each
-# because this session reads it otherwise than sign-off, one mode at a
-# time, does. The scan flops' data pins, since every scan flop then shifts
-# through its scan input; the ports whose budgets count from the mean clock
-# arrival, which with both modes loaded takes a register that only the
-# functional clock reaches; and the AXI and ring outputs, for the same
-# reason. The data pins of the synchronizers' plain flops and of the lockup
-# latches stay in: they capture in shift mode too, and sign-off read them
-# short by up to 24 ps at FF on run t16, once all data pins were left out.
+# partitions' pins. Two kinds of end are left out of the repair, because
+# this session reads them otherwise than sign-off, one mode at a time,
+# does: the ports whose budgets count from the mean clock arrival, which
+# with both modes loaded takes a register that only the functional clock
+# reaches, and the AXI and ring outputs, for the same reason. Data pins stay
+# in, those of scan flops too: sign-off times them in shift mode, and read
+# 16 of them short by up to 22 ps at FF on run t17, where they had been
+# left out.
 set_mode shift
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_ports -filter "direction == input" {axi_* ring_* shift_en rst_n ring_rst_n}]
 set_false_path -hold -to [get_ports -filter "direction == output" {axi_* ring_*}]
 set_mode func

@@ -24,6 +24,44 @@ estimate_parasitics -global_routing
 report_figures groute
 repair_global_route 5 -allow_congestion
 
+# SHIFT CLOCK NETS
+# The nets from the divider's clock gates to the column multiplexers are
+# clocks only in shift mode, so repair buffers them as data and then leaves
+# them alone. Their weak buffers gave the multiplexers' shift inputs 0.34 ns
+# of slew at SS, over the 0.32 ns limit (run t17). Each is sized up to a
+# BUFx6f, and the moved cells are routed again.
+global_route -start_incremental
+set block [ord::get_db_block]
+set shift_buffers {}
+set frontier {}
+foreach phase {0 1 2 3} {
+  lappend frontier [[$block findInst u_shift_gate$phase.u_icg] findITerm GCLK]
+}
+while {[llength $frontier]} {
+  set frontier [lassign $frontier driver]
+  foreach load [[$driver getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend shift_buffers $inst
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend frontier $term
+        }
+      }
+    }
+  }
+}
+foreach inst $shift_buffers {
+  if {![regexp {BUFx(6f|8|10|12|16|24)} [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] BUFx6f_ASAP7_75t_R
+  }
+}
+puts "SHIFT CLOCK BUFFERS [llength $shift_buffers]"
+detailed_placement
+clear_overflow
+global_route -end_incremental -allow_congestion
+puts "OVERFLOW shift clock nets: [overflow] gcell edges"
+
 # REPORTS
 estimate_parasitics -global_routing
 report_design_area
