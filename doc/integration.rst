@@ -140,6 +140,27 @@ partition chains, 4,172 to 4,176 flops in all.
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
 
+Scan paths in the timing constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` and ``capture`` mode the paths through the partitions'
+``scan_in`` and ``scan_out`` pins are false within one clock, since with
+``scan_en`` low no register keeps what they carry. ``make check-scan-inert``
+proves this on the routed netlists: the partition's scan inputs stop at the
+held scan inputs of four flops, and the partitions' scan outputs reach only
+held scan inputs, partition scan inputs and the ``scan_out`` ports, through
+the lockup latches. Where such a path passes between ``ring_clk`` and
+``clk``, it is bounded to one ``clk`` period without clock latency and has
+no hold check, like the ring station's crossings. Shift mode times all of
+these paths.
+
+In shift mode a partition takes ``clk`` and ``ring_clk`` from two
+multiplexers at the top. The one chain link inside each partition that
+passes from a ``clk`` register to a ``ring_clk`` register carries a 300 ps
+minimum delay from ``clk`` in the partition's shift constraints, so the
+partition tolerates ``ring_clk`` arriving up to about 300 ps after ``clk``
+at its pins in shift mode; in the other direction no chain link crosses.
+
 Hand-off views
 --------------
 

@@ -36,7 +36,7 @@ Runs
      - column tiles and A segments past 256, FP32 corner sums (cancellation,
        NaN and infinity, exponent gaps of 24 to 28, a lone low bit that breaks
        a rounding tie), merge steps against the decision table, write
-       channel stalls
+       channel stalls, result columns over the whole 32-bit range
      - both
    * - empty
      - empty mask, A and B rows
@@ -49,7 +49,8 @@ Runs
      - top
    * - errors
      - SLVERR on pointers and data of every array, scattered errored mask and
-       A lines, an errored write response, a clean job afterwards
+       A lines, an errored write response, one in each of the 16 outstanding
+       write slots, a clean job afterwards
      - both
    * - core_reset
      - a core reset alone in mid-traffic, counters after it, an access in the
@@ -91,31 +92,51 @@ the design, as the reasoning below shows, so no test can catch it:
 
 At the top level, mutants are placed in one partition instance or in the
 top's own logic, so a corner case must reach every lane to catch a mutant
-in any of them. One top-level survivor is equivalent:
+in any of them. Two top-level survivors are equivalent:
 
 * ``spgemm_head_queue``, a bit of the loaded constant inverted in the
   accumulator stream's word queue. That queue loads a count of zero, so the
   changed entry is empty and is written by a push before it is read.
+* ``spgemm_fold``, ``young_out[0]`` stuck at 1. Every advance loads the
+  merge's own list parity into stage 1, so stage 1 holds an operation of the
+  previous pass only until the first advance after a pass ends. Nothing is
+  popped before then, so a fold in that cycle reads list entry 0. The
+  operation that ended the pass is either a producer, which the design
+  already counts as young, or it carries the finished list's length as its
+  index. That length is at least 1 whenever the list has an entry 0, so the
+  forced term never matches the entry that the fold reads. With the mutant
+  in all eight partitions, all twelve runs give the same results and the
+  same CYCLES for every job. This rests on the reasoning and the runs: a
+  bounded formal check reached only five cycles and proves nothing.
 
-Four more top-level survivors of the sign-off run on run t15 have no test
-yet, and stand here as misses of the bench:
+One top-level survivor of the sign-off runs on t15 to t17 has no bench
+test, and stands here as a miss of the bench:
 
-* ``spgemm_clock_mux`` of ``u_part3``, the shift clock input stuck at 0.
-  The bench never shifts, so only the scan checks use that input, and they
-  were not run on this mutant.
-* ``spgemm_result_writer``, the gate enable of outstanding write 6 stuck
-  at 1.
-* ``spgemm_fifo`` in a partition's up transmitter, the write select of one
-  bit of the result store (bit 294 of 528) stuck at 1.
-* ``spgemm_fold``, ``young_out[0]`` stuck at 1.
+* ``spgemm_clock_mux`` of ``u_part3``, the shift clock input stuck at 0. No
+  bench run can catch it. The bench sees only the engine's ports, and in the
+  RTL no port shows a partition's clock, since the scan outputs are tied
+  low. A functional check in shift mode is no way round this. The interface
+  specification defines only the scan path there, which the RTL does not
+  have, and on the final netlist, which runs the same bench, every scan flop
+  follows its scan input while ``scan_en`` is high. The same fault in the
+  routed netlist (the multiplexer cell's shift clock input tied low) fails
+  the scan shift check on the top, with 4 of 16 chains wrong
+  (``check-scan-cases``, case ``top_clock``, run t17). The RTL mutant
+  itself was not run through the scan check.
 
 Survivors of earlier runs that were not equivalent each got a test: an AR
 slice entry bit stuck at 1 (arrays at random places in the address space),
 a lost sticky bit in the FP32 adder (a lone low bit that breaks a tie), a
 missing flush of a held element at an errored line end (scattered errored
 lines), a partition register write strobe stuck at 1 (counters left behind
-a read of themselves), and a BF16 NaN test on one operand (infinities and
-NaNs on both sides of the multiply, in every lane).
+a read of themselves), a BF16 NaN test on one operand (infinities and
+NaNs on both sides of the multiply, in every lane), the gate enable of one
+outstanding write slot stuck at 1 in the result writer (an errored element
+write in each of the 16 slots, answered only once later writes fill the
+other 15), and the write select of one bit of a lane's result queue in
+the up transmitter stuck at 1 (result columns spread over the whole 32-bit
+range against write stalls, so the upper column bits of a held flit differ
+from those of the flits behind it).
 
 Gate-level checks
 -----------------
@@ -124,7 +145,7 @@ The sign-off command runs the bench on the synthesized and the final
 netlists from three random starts and from all ones. The project's own
 checks cover scan and reset, which the bench does not reach. Each fails on
 a broken copy of its input (``make check-scan-cases``,
-``check-xprop-cases``).
+``check-xprop-cases``, ``check-scan-inert-cases``).
 
 .. list-table::
    :header-rows: 1
@@ -140,20 +161,27 @@ a broken copy of its input (``make check-scan-cases``,
    * - ``check-scan-top``
      - the same for the 16 engine chains, with the chain order, the lockup
        latches and the phase order 2, 3, 0, 1
-     - passes on the routed top (run t16): chains of 4,172 to 4,176 flops
+     - passes on the routed top (run t17): chains of 4,172 to 4,176 flops
    * - ``check-scan-capture``
      - loads random bits, gives two capture pulses at speed with
        ``scan_en`` low, unloads, and compares every bit with a second copy
        of the netlist given the same state
-     - passes on the routed top (run t16): 9,801 of 66,781 bits changed in
+     - passes on the routed top (run t17): 9,691 of 66,781 bits changed in
        capture, every partition clock pulsed exactly twice
    * - ``check-xprop``
      - runs the top's RTL from unknown state through both resets
      - passes: no control output unknown after reset
+   * - ``check-scan-inert``
+     - proves on the routed netlists that, with ``scan_en`` held low, the
+       partition's scan inputs and the partitions' scan outputs reach no
+       register, memory or clock, which the false paths through those pins
+       in the ``func`` and ``capture`` constraints claim; logic values under
+       case analysis decide where the data stops
+     - passes on the routed top of run t17; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
 
 The capture test proves the sequence of the mode switch and capture, not
 the capture logic itself: both copies share the netlist, and the equivalence
 proofs cover its logic. It runs without delays, and ``ring_clk`` stays low.
-608 bits read unknown in both copies (run t16), because the memory model leaves its
+608 bits read unknown in both copies (run t17), because the memory model leaves its
 read register unknown after a cycle without chip enable; they are compared
 as unknown. None of these checks has run with clock-tree delays yet.

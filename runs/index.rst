@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps setup uncertainty,
 ideal clocks before the tree. Area is the placed standard-cell area without
 macros. An empty cell means the stage did not produce the figure. From p6
 on, a routed partition's figures are the flow's own after extraction, but
-for p6d and t16, whose figures are the sign-off command's. The sign-off command
+for p6d, p7, t16, t17 and t18, whose figures are the sign-off command's. The sign-off command
 writes its recorded figures to signoff.csv (``signoff run --record``).
 
 .. list-table::
@@ -152,6 +152,16 @@ writes its recorded figures to signoff.csv (``signoff run --record``).
      - 0
      - 4,059
      - `p6 routing <p6-routing.rst>`_
+   * - p7
+     - partition
+     - GDS, SIGNOFF PASS
+     - +125.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,071
+     - `p7 to t18 <t17-shift-margins.rst>`_
    * - t3
      - top
      - global route, no repair
@@ -302,3 +312,23 @@ writes its recorded figures to signoff.csv (``signoff run --record``).
      - 0
      - 14,354
      - `t13 to t16 <t13-clean-route.rst>`_
+   * - t17
+     - top
+     - GDS, whole sign-off
+     - met
+     - 0
+     - -23.7 (shift, SS)
+     - 0
+     - 0
+     - 14,359
+     - `p7 to t18 <t17-shift-margins.rst>`_
+   * - t18
+     - top
+     - GDS, sign-off slack and electrical only
+     - met
+     - 0
+     - -5.7 (shift, SS)
+     - 0
+     - 0
+     - 14,250
+     - `p7 to t18 <t17-shift-margins.rst>`_

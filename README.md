@@ -11,40 +11,41 @@ or-and.
 
 ![Routed partition: six list-buffer SRAMs in mirrored pairs along the south edge, the B FIFO register files and the filled logic band under the north pin edge](doc/layout.png)
 
-The picture is the routed and filled partition (`make picture`, run p6d):
+The picture is the routed and filled partition (`make picture`, run p7):
 the six 256x128 SRAMs stand in mirrored pairs along the south edge with
 their pin channels between them, the two register files sit in the logic
 band under the north pin edge, and the top's spine runs along that edge.
 
 ## Targets and measured results
 
-The partition's figures come from commit 6ab0dca (run p6d) and the top's
-from commit 1efca33 (run t16), unless a row says otherwise. Timing is at
-the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF)
-for hold, with 5% derates and 40 ps setup uncertainty. The partition is
-signed off; the top is not.
+The partition's figures come from commit 3db90ea (run p7) and the top's
+from commit b1568c0 (run t17), unless a row says otherwise. Run t18
+(commit 55fdb36) has had only sign-off's slack and electrical checks.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
+corner (FF) for hold, with 5% derates and 40 ps setup uncertainty. The
+partition is signed off; the top is not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 28 checks | p6d, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | not signed off: on the clean route, lock, size, structure, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, LVS, grid, DRC, electrical, parasitics, corners and macros pass; slack misses shift hold at TT and FF, routing, IR, clocks, sdc, exceptions and power pass too; slack and constrained stay open; the open items stand in `signoff/pending` | t16, sign-off command |
-| clock, partition | 800 MHz (1.25 ns) | setup +96.3 ps, hold +12.3 ps, all modes and corners | p6d, sign-off command |
-| clock, top | 800 MHz (1.25 ns) | func and capture meet setup (+26.6 ps) and hold (+5.7 ps at FF) at every corner; shift meets setup and meets hold at SS, and misses hold at TT (3 ends, -10.3 ps) and FF (21 ends, -24.0 ps), at data pins of the ring station's crossing registers and one exit lockup latch | t16, sign-off slack check |
+| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 27 checks | p7, sign-off command |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | SIGNOFF FAIL: 23 checks pass, among them equivalence, crossings, LVS, DRC, IR, clocks and routing; constrained, levels and record pass their items and failed only on stale pending rows, now removed; electrical, slack and exceptions fail, the throughput goal is open; t18 passes electrical with `--only` | t17 whole, t18 slack and electrical only |
+| clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | p7, sign-off command |
+| clock, top | 800 MHz (1.25 ns) | func and capture meet setup and hold at every corner; shift misses hold at data pins of scan flops (-23.7 ps at SS, 16 ends at FF); on t18 at one end at SS (-5.7 ps) and one at FF (-1.1 ps) | t17, t18, sign-off slack check |
 | throughput, plus-times workload | 90% of the lanes' merge steps (14.4 of 16 planned; 7.2 of 8 with one lane) | 7.478 of 8 | bench run workload |
-| partition cells | 25,000 estimated, 75,000 allowed (1.5 times the locked 50,000) | 22,274 synthesized | p6d, sign-off command |
-| top cells | 16,000 estimated, 48,000 allowed (1.5 times the locked 32,000) | 47,567 synthesized, 89,155 after layout | t16, sign-off size check, make check-figures-top |
-| partition outline | 1.4:1 at 52% | 183.7 x 131.2 um, 54.1% | p6d, make check-figures-partition |
-| top die | two rows of four partitions, spine from 15 um | 765.9 x 340.2 um, spine 76.7 um, 21.2% of the spine and channels | t16, make check-figures-top |
-| detailed route, top | no violation | none, and the layout tool's extraction accepts it | t16 |
-| hold buffers | under 8% of partition cell area | partition 1.16% (526 cells); top 11.3% (19,453 cells) | p6d, t16, make check-figures-* |
-| SLVT share | at most 35% of cells | partition 1.5%, top 10.9% | p6d, t16 |
-| clock tree, top | skew within the tree's 40 ps bound | 100.1 ps on clk (lockup latches to link registers); partitions' ring_clk registers up to 52.1 ps after the top's | t16, make check-figures-top |
-| static IR, partition | 0.5% at 1.25x | 0.28% VDD, 0.35% VSS in the workload | p6d, make check-ir |
-| static IR, whole engine | 3% per rail at 1.25x, func and shift | 2.98% VDD (2.70% top, 0.28% partition), 2.07% VSS in func; 0.68% and 0.63% in shift | t16, make check-ir |
-| shift phases at the flops | 2.0 to 3.0 ns apart | 2.15 to 2.86 ns at SS, 2.32 to 2.70 ns at FF | t16, make check-stagger |
-| flat timing of the engine | setup and hold met in every mode at both corners | func and capture met; shift hold misses inside the partitions and at data pins (-206.5 ps at SS) | t16, make check-flat |
-| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | passes at both levels | p6d; t16, sign-off mutant check |
-| coverage | 90% of lines and branches at each level | passes at both levels | p6d; t16, sign-off coverage check |
+| partition cells | 25,000 estimated, 75,000 allowed (1.5 times the locked 50,000) | 22,274 synthesized | p7, sign-off command |
+| top cells | 16,000 estimated, 48,000 allowed (1.5 times the locked 32,000) | 47,494 synthesized, 91,003 after layout | t17, sign-off size check, make check-figures-top |
+| partition outline | 1.4:1 at 52% | 183.7 x 131.2 um, 54.2% | p7, make check-figures-partition |
+| top die | two rows of four partitions, spine from 15 um | 765.9 x 340.2 um, 21.2% of the spine and channels | t17, make check-figures-top |
+| detailed route, top | no violation | none | t17, t18 |
+| hold buffers | under 8% of partition cell area | partition 1.23% (558 cells); top 12.55% (21,730 cells) | p7, t17, make check-figures-* |
+| SLVT share | at most 35% of cells | partition 2.1%, top 6.1%, engine 3.3% | p7, t17 |
+| clock tree, top | skew within the tree's 40 ps bound | 80.5 ps on clk (lockup latches to link registers); partitions' ring_clk registers 43.1 to 59.5 ps after the top's | t17, make check-figures-top |
+| static IR, partition | 0.5% at 1.25x | 0.28% VDD, 0.35% VSS in the workload | p7, make check-ir |
+| static IR, whole engine | 3% per rail at 1.25x, func and shift | 2.997% VDD (2.715% top, 0.282% partition), 1.95% VSS in func; 0.68% and 0.57% in shift | t17, make check-ir |
+| shift phases at the flops | 2.0 to 3.0 ns apart | 2.09 to 2.85 ns at SS, 2.27 to 2.73 ns at FF | t17, make check-stagger |
+| flat timing of the engine | setup and hold met in every mode at both corners | met in func, shift and capture at SS and FF (shift hold +15.2 ps at SS, +5.3 ps at FF) | t17, make check-flat |
+| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | passes at both levels | p7; t17, sign-off mutant check |
+| coverage | 90% of lines and branches at each level | passes at both levels | p7; t17, sign-off coverage check |
 
 ## Status
 
@@ -57,47 +58,46 @@ Closed:
   floorplan and clocking, and the review table (doc/).
 - The whole RTL, at full size, with one lane a partition (the lane count
   that came nearest the planned cell count).
-- The self-checking testbench with a bit-exact reference model: all twelve
-  runs pass, and the partition is tested where it stands.
-- The Murphi models of the link credits and the B-row coalescer
+- The self-checking testbench with a bit-exact reference model, and the
+  Murphi models of the link credits and the B-row coalescer
   (`make model`, outside CI).
 - The partition from RTL to GDS and its hand-off views, signed off in every
-  mode at both corners (SIGNOFF PASS, run p6d).
-- The top from RTL to GDS: a clean detailed route, an ECO stage on the
-  routed database, extraction and the merged GDS (run t16, in
-  runs/t13-clean-route.rst).
-- The project's own checks, each seen to fail on a bad input
-  (`make check-*-cases`): on the routed top, scan shift through every chain
-  with the flush of the reset synchronizers, the load, capture and unload
-  test, the four-state reset check, the shift phase stagger and static IR
-  pass.
+  mode at both corners (SIGNOFF PASS, run p7). Its one chain link from the
+  core registers to the ring registers has 300 ps of shift hold margin for
+  the skew between its two clock pins at the top.
+- The top from RTL to GDS with a clean detailed route (runs t17 and t18,
+  in runs/t17-shift-margins.rst).
+- The project's own checks on the routed top of t17, each seen to fail on a
+  bad input (`make check-*-cases`): flat timing in every mode at both
+  corners, scan shift through every chain with the flush of the reset
+  synchronizers, the load, capture and unload test, the four-state reset
+  check, the shift phase stagger, static IR and the proof of the scan false
+  paths (`make check-scan-inert`).
 
 Open:
-- The top's sign-off (run t16): shift mode misses hold at TT (3 ends,
-  -10.3 ps) and FF (21 ends, -24.0 ps) at the data pins of the ring
-  station's crossing registers and one exit lockup latch, which the ECO
-  stage's shift repair leaves out. The scan path from the partitions'
-  ring-clocked chain ends into the exit latches has no bound in func and
-  capture (constrained). The run took 177 minutes; its verdict was FAIL only
-  because the pending rows of checks that now pass were stale, and they
-  have been removed.
-- Flat timing of the engine misses shift hold. Inside each partition, the
-  ring_clk and clk registers take their shift clock through two separate
-  multiplexers at the top, up to 206.5 ps apart at SS, which the
-  partition's own sign-off cannot see. Most of the misses are at data pins,
-  which a scan flop ignores while it shifts, but some are at scan inputs.
-- The top's clk skew, 100.1 ps, is over the tree's 40 ps bound, and its
-  hold buffers are 11.3% of its cell area.
+- The top's sign-off. Run t17 failed on slew at four shift clock pins, on
+  shift hold at scan flops' data pins, and on six scan exceptions that
+  match no path. Run t18 sizes up the shift clock buffers and repairs
+  shift hold at every data pin; with `--only slack,electrical` it passes
+  electrical and misses shift hold at two ends by 5.7 and 1.1 ps. The
+  scan exceptions were then cut to the paths that exist. Neither has had a
+  whole sign-off run, and t18 has had none of the own checks. The main
+  build folder holds t17.
+- The top's clk skew, 80.5 ps, is over the tree's 40 ps bound, and the
+  partitions' ring_clk registers stand up to 59.5 ps after the top's. The
+  shift clock nets from the divider's gates are buffered by repair, not
+  built as trees. The top's hold buffers are 12.55% of its cell area.
 - The throughput goal of the locked limits assumes two lanes a partition and
   is listed as pending; with one lane the 90% target is 7.2.
 - Weaknesses of the own checks: static IR takes the activity from the
   partition's last sign-off run, scaled from the whole bench run to the
   job; it counts each SRAM at the specification's 3.0 or 1.5 mW, where
-  the sign-off power check adds those figures to the memory library's own
-  (51.9 against 29.7 mW a partition); and the top's bump pads are taken as
-  25 um squares, an assumption that moves the top's drop between 2.55% and
-  4.41% (40 and 1 um). The scan checks run without delays. Four top-level
-  mutants survive the bench with no test yet (doc/verification.rst).
+  the sign-off power check adds those figures to the memory library's own;
+  and the top's bump pads are taken as 25 um squares, an assumption that
+  moves the top's drop between 2.55% and 4.41% (40 and 1 um). The scan
+  checks run without delays. One top-level mutant, a partition clock
+  multiplexer's shift input stuck at 0, has no bench test; the same fault
+  in the routed netlist fails the scan check (doc/verification.rst).
 
 ## Building and testing
 
@@ -116,8 +116,9 @@ of them fails. Its parts: `make final-partition` and `make final-top` (each
 level's layout to GDS, with the partition's hand-off views in
 `build/spgemm_partition/views`), `make check-scan-partition`,
 `check-scan-top`, `check-scan-capture`, `check-xprop`, `check-flat`,
-`check-stagger`, `check-figures-partition`, `check-figures-top` and
-`check-ir`, each with its `-cases` target of bad inputs. Others: `make
+`check-stagger`, `check-figures-partition`, `check-figures-top`,
+`check-ir` and `check-scan-inert`, each with its `-cases` target of bad
+inputs. Others: `make
 model`, `make picture`. Everything is built under `build/` from committed
 files only, and a stage runs again when the content of its inputs changes.
 
