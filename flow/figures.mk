@@ -111,7 +111,7 @@ figures_message_hold_share := hold buffers .* not under
 figures_message_slvt_share := SLVT .* of cells, over
 figures_message_hold_names := no hold buffers found
 figures_message_skew := clk skew .* over the tree
-figures_message_unparsed := no value of clk_latency_mean_ps
+figures_message_unparsed := no value of cells
 
 check-figures-cases:
 	@$(call expect_fail,missing,$(call figures_partition_run,$(FIGURES_CASES_DIR)/missing.odb,,$(FIGURES_CASES_DIR)/missing),$(figures_message_missing),$(FIGURES_CASES_DIR)/missing/figures.log,$(FIGURES_CASES_DIR))
@@ -119,7 +119,7 @@ check-figures-cases:
 	$(call expect_fail,$(fault),$(call figures_partition_run,$(FIGURES_CASES_DIR)/$(fault).odb,$(FIGURES_PARTITION_SPEF),$(FIGURES_CASES_DIR)/$(fault)),$(figures_message_$(fault)),$(FIGURES_CASES_DIR)/$(fault)/figures.log,$(FIGURES_CASES_DIR)) && \
 	rm -f $(FIGURES_CASES_DIR)/$(fault).odb &&) true
 	@$(call figures_partition_run,$(FIGURES_PARTITION_DB),$(FIGURES_PARTITION_SPEF),$(FIGURES_CASES_DIR)/partition) > /dev/null
-	@sed -e 's/ clk_latency_mean_ps [^ ]*//' $(FIGURES_CASES_DIR)/partition/figures.txt > $(FIGURES_CASES_DIR)/unparsed.txt
+	@sed -e 's/ cells [^ ]*//' $(FIGURES_CASES_DIR)/partition/figures.txt > $(FIGURES_CASES_DIR)/unparsed.txt
 	@$(call expect_fail,unparsed,$(call figures_top_run,$(FIGURES_TOP_DB),$(FIGURES_TOP_SPEF),$(FIGURES_CASES_DIR)/unparsed.txt,$(FIGURES_CASES_DIR)/unparsed),$(figures_message_unparsed),$(FIGURES_CASES_DIR)/unparsed/figures.log,$(FIGURES_CASES_DIR))
 	@echo "FIGURES CASES PASS: $(words missing $(FIGURES_FAULTS) unparsed) bad inputs failed" | tee $(FIGURES_CASES_DIR)/verdict
 

@@ -5,7 +5,7 @@
 # FLAT_TOP_DB and STAGGER_TOP_DB name a database of the top, whose netlist is
 # written out and whose own wires are estimated from its global routes
 # (FLAT_TOP_WIRES) or its placement (STAGGER_TOP_WIRES).
-.PHONY: check-flat check-flat-cases check-stagger check-stagger-cases
+.PHONY: check-flat check-flat-cases check-stagger check-stagger-cases check-flat-clocks
 
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift capture
@@ -77,6 +77,22 @@ check-flat: $(FLAT_REPORTS)
 	@grep -h '^FLAT ' $^
 	@! grep -h '^FAIL ' $^
 
+# CLOCK ARRIVALS ACROSS THE LEVELS
+# Each partition copy's registers against the top's, in functional mode at the
+# slow corner, within the top tree's skew bound.
+$(FLAT)/clocks/inputs.sha: $(FLAT_TOP_FILES) FORCE
+	$(call flat_stamp,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))
+
+$(FLAT)/clocks/clocks_slow.rpt: $(FLAT)/clocks/inputs.sha flow/check/flat_clocks.tcl $(FLAT_SETTINGS)
+	$(call flat_session,flow/check/flat_clocks.tcl,func,slow,constraints/$(TOP).func.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(@D),$(@D)/clocks_slow.log)
+
+$(FLAT)/clocks/clocks_slow.rpt check-flat-cases: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_$(TOP))
+
+check-flat-clocks: $(FLAT)/clocks/clocks_slow.rpt
+	@grep -q '^CLOCKS ' $< || { echo "FAIL no summary in $<"; exit 1; }
+	@grep -h '^CLOCKS ' $<
+	@! grep -h '^FAIL ' $<
+
 # SHIFT PHASE STAGGER
 # The arrival of each shift phase at its flops, in shift mode at both corners.
 $(FLAT)/stagger/inputs.sha: $(STAGGER_TOP_FILES) FORCE
@@ -95,7 +111,8 @@ check-stagger: $(STAGGER_REPORTS)
 # BAD INPUTS
 # Flat timing must fail on a partition SPEF with one net renamed and on a top
 # SPEF that is missing; the stagger check on a shift phase moved one clk cycle
-# early. Each case passes only on the failure it expects.
+# early; the clock check on one partition's clock pin reached 100 ps late.
+# Each case passes only on the failure it expects.
 check-flat-cases: $(FLAT_TOP_FILES)
 	@mkdir -p $(FLAT)/cases/renamed $(FLAT)/cases/missing
 	tclsh tests/cases/rename_spef_net.tcl $(VIEWS)/$(PARTITION).spef $(FLAT)/cases/renamed/$(PARTITION).spef dn_valid
@@ -104,6 +121,8 @@ check-flat-cases: $(FLAT_TOP_FILES)
 	if ( $(call flat_session,flow/check/flat.tcl,func,slow,constraints/$(TOP).func.sdc,$(FLAT_TOP_NETLIST),$(FLAT)/cases/missing/$(TOP).spef,$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/missing,$(FLAT)/cases/missing/flat.log) ); then \
 	echo "flat timing passed without the top's SPEF"; exit 1; fi
 	grep '^FAIL unread file $(FLAT)/cases/missing/$(TOP).spef' $(FLAT)/cases/missing/flat.log
+	$(call flat_session,flow/check/flat_clocks.tcl,func,slow,constraints/$(TOP).func.sdc tests/cases/partition_clock_late.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/clocks,$(FLAT)/cases/clocks/clocks.log)
+	grep '^FAIL slow: u_part3 registers on clk +[0-9.]* ps from the top.s, over ' $(FLAT)/cases/clocks/clocks_slow.rpt
 
 check-stagger-cases: $(STAGGER_TOP_FILES)
 	$(call flat_session,flow/check/stagger.tcl,shift,slow,constraints/$(TOP).shift.sdc tests/cases/shift_phase_early.sdc,$(STAGGER_TOP_NETLIST),$(STAGGER_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/stagger,$(FLAT)/cases/stagger/stagger.log)

@@ -218,9 +218,10 @@ if {$design eq "spgemm_partition"} {
   figure memory_lead_min_ps [lindex $leads 0]
   figure memory_lead_max_ps [lindex $leads end]
 } else {
-  # Each partition's registers see the top's clock pin arrival plus the
-  # partition's own mean insertion delay, from its own figures, and stand
-  # among the top's registers within the tree's bound.
+  # The partitions' clock arrivals against the top's registers are judged in
+  # the flat engine (check-flat-clocks): the partition's own latency figure
+  # counts its stand-alone driving cell, which the top's pin arrival already
+  # holds, so a sum of the two read about 25 ps late.
   if {![file isfile $::env(FLOW_PARTITION_FIGURES)]} {
     stop "no partition figures $::env(FLOW_PARTITION_FIGURES)"
   }
@@ -229,18 +230,6 @@ if {$design eq "spgemm_partition"} {
   close $channel
   set partitions [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
   check {[llength $partitions] == 8} "[llength $partitions] partitions"
-  foreach clock {clk ring_clk} {
-    set insertion [read_figure $partition_line ${clock}_latency_mean_ps]
-    set offsets {}
-    foreach partition $partitions {
-      set offset [expr {[arrival [get_pins $partition/$clock]] + $insertion - $latency($clock)}]
-      lappend offsets $offset
-      check {abs($offset) <= $skew_limit} "$partition registers on $clock [format %+.1f $offset] ps from the top's, over $skew_limit ps"
-    }
-    set offsets [lsort -real $offsets]
-    figure partition_${clock}_offset_min_ps [lindex $offsets 0]
-    figure partition_${clock}_offset_max_ps [lindex $offsets end]
-  }
 
   # Threshold voltage share over the engine, with eight partitions.
   set engine_cells [expr {$cells + 8 * [read_figure $partition_line cells]}]

@@ -116,7 +116,7 @@ of them fails. Its parts: `make final-partition` and `make final-top` (each
 level's layout to GDS, with the partition's hand-off views in
 `build/spgemm_partition/views`), `make check-scan-partition`,
 `check-scan-top`, `check-scan-capture`, `check-xprop`, `check-flat`,
-`check-stagger`, `check-figures-partition`, `check-figures-top`,
+`check-flat-clocks`, `check-stagger`, `check-figures-partition`, `check-figures-top`,
 `check-ir` and `check-scan-inert`, each with its `-cases` target of bad
 inputs. Others: `make
 model`, `make picture`. Everything is built under `build/` from committed
