@@ -18,16 +18,25 @@ source $platform/setRC.tcl
 # in, those of scan flops too: sign-off times them in shift mode, and read
 # 16 of them short by up to 22 ps at FF on run t17, where they had been
 # left out.
+# Sign-off extracts the wires otherwise than this session and read shift
+# hold 16 ps worse at a scan input on run t19 (-5.3 ps at SS where the
+# flow's extraction read +10.7 ps), so the scan inputs' paths are repaired
+# as if the tester launched 20 ps early. A hold margin of 20 ps on every
+# shift path instead (run t20) took 6,400 more buffers and left the links'
+# paths into the partitions' pins short.
 set_mode shift
+set_input_delay -clock shift_clk_out -min -20 [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports -filter "direction == input" {axi_* ring_* shift_en rst_n ring_rst_n}]
 set_false_path -hold -to [get_ports -filter "direction == output" {axi_* ring_*}]
 set_mode func
 
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database
-# and routed again in place.
+# and routed again in place. The hold margin is 10 ps: sign-off read a ring
+# register's scan input 1.1 ps short at FF on run t18, where the flow had
+# read it over the margin of 5 ps then.
 source tools/hooks/eco.tcl
-repair_routed 5
+repair_routed 10
 check_antennas -report_file $results/antenna.rpt
 
 # REPORTS
