@@ -122,7 +122,7 @@ check-flat-cases: $(FLAT_TOP_FILES)
 	echo "flat timing passed without the top's SPEF"; exit 1; fi
 	grep '^FAIL unread file $(FLAT)/cases/missing/$(TOP).spef' $(FLAT)/cases/missing/flat.log
 	$(call flat_session,flow/check/flat_clocks.tcl,func,slow,constraints/$(TOP).func.sdc tests/cases/partition_clock_late.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/clocks,$(FLAT)/cases/clocks/clocks.log)
-	grep '^FAIL slow: u_part3 registers on clk +[0-9.]* ps from the top.s, over ' $(FLAT)/cases/clocks/clocks_slow.rpt
+	grep '^FAIL func slow: u_part3 registers on clk +[0-9.]* ps from the top.s, over ' $(FLAT)/cases/clocks/clocks_slow.rpt
 
 check-stagger-cases: $(STAGGER_TOP_FILES)
 	$(call flat_session,flow/check/stagger.tcl,shift,slow,constraints/$(TOP).shift.sdc tests/cases/shift_phase_early.sdc,$(STAGGER_TOP_NETLIST),$(STAGGER_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/stagger,$(FLAT)/cases/stagger/stagger.log)

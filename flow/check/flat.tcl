@@ -49,19 +49,5 @@ foreach side {max min} name {setup hold} {
 }
 
 # VERDICT
-foreach name [lrange $unannotated_wires 0 19] {
-  lappend failures "no parasitics on the net of $name"
-}
-if {[llength $unannotated_wires]} {
-  lappend failures "[llength $unannotated_wires] unannotated nets"
-}
-set channel [open $report a]
-puts $channel ""
-foreach failure $failures {
-  puts $channel "FAIL $mode $corner: $failure"
-  puts "FAIL $mode $corner: $failure"
-}
-set summary "FLAT $mode $corner [join $figures { }] unannotated [llength $unannotated_wires] (ps) [expr {[llength $failures] ? "FAIL" : "PASS"}]"
-puts $channel $summary
-close $channel
-puts $summary
+lappend figures unannotated [llength $unannotated_wires]
+write_verdict $report FLAT $figures

@@ -80,19 +80,4 @@ foreach clock {clk ring_clk} {
 }
 
 # VERDICT
-foreach name [lrange $unannotated_wires 0 19] {
-  lappend failures "no parasitics on the net of $name"
-}
-if {[llength $unannotated_wires]} {
-  lappend failures "[llength $unannotated_wires] unannotated nets"
-}
-set channel [open $report a]
-puts $channel ""
-foreach failure $failures {
-  puts $channel "FAIL $corner: $failure"
-  puts "FAIL $corner: $failure"
-}
-set summary "CLOCKS $mode $corner [join $figures { }] (ps) [expr {[llength $failures] ? "FAIL" : "PASS"}]"
-puts $channel $summary
-close $channel
-puts $summary
+write_verdict $report CLOCKS $figures

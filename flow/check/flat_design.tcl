@@ -195,3 +195,27 @@ foreach clock [all_clocks] {
   }
   puts "clock $name: period [get_property $clock period], limit [expr {$limit eq "" ? "none" : $limit}], uncertainty setup $setup ns, hold $hold ns"
 }
+
+# VERDICT
+# Every net with a load and no parasitics fails the check. The failures go
+# to the report and the log, and a line with the figures and the verdict
+# ends the report.
+proc write_verdict {report head figures} {
+  global failures unannotated_wires mode corner
+  foreach name [lrange $unannotated_wires 0 19] {
+    lappend failures "no parasitics on the net of $name"
+  }
+  if {[llength $unannotated_wires]} {
+    lappend failures "[llength $unannotated_wires] unannotated nets"
+  }
+  set channel [open $report a]
+  puts $channel ""
+  foreach failure $failures {
+    puts $channel "FAIL $mode $corner: $failure"
+    puts "FAIL $mode $corner: $failure"
+  }
+  set summary "$head $mode $corner [join $figures { }] (ps) [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+  puts $channel $summary
+  close $channel
+  puts $summary
+}
