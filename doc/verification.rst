@@ -109,8 +109,9 @@ in any of them. Two top-level survivors are equivalent:
   same CYCLES for every job. This rests on the reasoning and the runs: a
   bounded formal check reached only five cycles and proves nothing.
 
-One top-level survivor of the sign-off runs on t15 to t17 has no bench
-test, and stands here as a miss of the bench:
+The sign-off mutant run on t21 left three top-level survivors: the two
+above and the one below. One top-level survivor of the sign-off runs on
+t15 to t21 has no bench test, and stands here as a miss of the bench:
 
 * ``spgemm_clock_mux`` of ``u_part3``, the shift clock input stuck at 0. No
   bench run can catch it. The bench sees only the engine's ports, and in the
@@ -161,12 +162,12 @@ a broken copy of its input (``make check-scan-cases``,
    * - ``check-scan-top``
      - the same for the 16 engine chains, with the chain order, the lockup
        latches and the phase order 2, 3, 0, 1
-     - passes on the routed top (run t17): chains of 4,172 to 4,176 flops
+     - passes on the routed top (run t21): chains of 4,172 to 4,176 flops
    * - ``check-scan-capture``
      - loads random bits, gives two capture pulses at speed with
        ``scan_en`` low, unloads, and compares every bit with a second copy
        of the netlist given the same state
-     - passes on the routed top (run t17): 9,691 of 66,781 bits changed in
+     - passes on the routed top (run t21): 9,691 of 66,781 bits changed in
        capture, every partition clock pulsed exactly twice
    * - ``check-xprop``
      - runs the top's RTL from unknown state through both resets
@@ -177,11 +178,11 @@ a broken copy of its input (``make check-scan-cases``,
        register, memory or clock, which the false paths through those pins
        in the ``func`` and ``capture`` constraints claim; logic values under
        case analysis decide where the data stops
-     - passes on the routed top of run t17; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
+     - passes on the routed top of run t21; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
 
 The capture test proves the sequence of the mode switch and capture, not
 the capture logic itself: both copies share the netlist, and the equivalence
 proofs cover its logic. It runs without delays, and ``ring_clk`` stays low.
-608 bits read unknown in both copies (run t17), because the memory model leaves its
+608 bits read unknown in both copies (runs t17 and t21), because the memory model leaves its
 read register unknown after a cycle without chip enable; they are compared
 as unknown. None of these checks has run with clock-tree delays yet.

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps setup uncertainty,
 ideal clocks before the tree. Area is the placed standard-cell area without
 macros. An empty cell means the stage did not produce the figure. From p6
 on, a routed partition's figures are the flow's own after extraction, but
-for p6d, p7, t16, t17 and t18, whose figures are the sign-off command's. The sign-off command
+for p6d, p7, t16, t17, t18 and t21, whose figures are the sign-off command's. The sign-off command
 writes its recorded figures to signoff.csv (``signoff run --record``).
 
 .. list-table::
@@ -332,3 +332,33 @@ writes its recorded figures to signoff.csv (``signoff run --record``).
      - 0
      - 14,250
      - `p7 to t18 <t17-shift-margins.rst>`_
+   * - t19
+     - top
+     - GDS, sign-off slack and electrical only, stopped
+     - met
+     - 0
+     - +5.2 (flow's reading)
+     - 0
+     - 0
+     - 14,250
+     - `t19 to t21 <t19-signoff-margins.rst>`_
+   * - t20
+     - top
+     - GDS, ECO with 20 ps shift margin
+     - met
+     - 0
+     - -29.4 against the margin (flow's reading)
+     - 0
+     - 0
+     - 14,751
+     - `t19 to t21 <t19-signoff-margins.rst>`_
+   * - t21
+     - top
+     - GDS, whole sign-off
+     - met
+     - 0
+     - +3.9 (shift, FF)
+     - 0
+     - 0
+     - 14,261
+     - `t19 to t21 <t19-signoff-margins.rst>`_
