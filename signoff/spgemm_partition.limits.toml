@@ -34,3 +34,7 @@ uncertainty_ns = [0.008, 0.040]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"
+max = 24110

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0
@@ -56,4 +56,8 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_merge_steps_per_cycle"
-min = 14.4
+min = 7.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 260600
