@@ -6,18 +6,54 @@ instances already placed inside it. It needs one core clock, one ring clock,
 two resets, a single supply pair from the bump array over it, an AXI4
 subordinate on one HBM3 channel, a ring controller and a scan tester. Its
 ports and registers are given in the interface specification. Sizes, clocking
-and test structure are given in the design specification.
+and test structure are given in the design specification. Figures below come
+from the runs named beside them, and the top is not signed off.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-* The first outline is 774 x 281 um, from the design specification,
-  Floorplan. It is recomputed from the first synthesis count and frozen at RTL
-  freeze.
-* The AXI, ``clk``, ``rst_n`` and test pins are at the centre of the south
-  edge. The ring pins and ``ring_clk`` are at the west end of the spine.
-* The engine routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
-  so no chip wiring may cross it.
+The outline is 765.9 x 340.2 um, 260,559 um2 (run t21), within the sign-off
+goal of 260,600 um2 that the outline at RTL freeze set. The partitions
+stand in two rows of four on either side of a 76.7 um spine, with 9.97 um
+channels between the columns (design specification, Engine outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge and layer
+     - place along the edge
+   * - AXI write address, write data, write response
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, 650 pins
+     - south, M7
+     - from 125 um to 4 um west of the centre
+   * - core clock
+     - ``clk``
+     - south, M7
+     - at the centre
+   * - resets and test
+     - ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``shift_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``, ``shift_clk_out``, 38 pins
+     - south, M7
+     - from 4 um to 12 um east of the centre
+   * - AXI read address, read data
+     - ``axi_ar*``, ``axi_r*``, 584 pins
+     - south, M7
+     - from 14 um to 125 um east of the centre
+   * - ring
+     - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, 95 pins
+     - west, M4
+     - over the spine's height, about 132 um to 208 um from the south edge
+
+Pins are spread evenly over each stretch in name order and lie on the die
+edge. The R register stands in the spine above the read data pins.
+
+* The engine routes signals on M1 to M7 and carries its power mesh on M8 and
+  M9, so the chip has no routing layer over the die. Chip wiring goes around
+  it, and only the supply reaches it from above.
+* Cells keep 0.54 um (two rows) from every die edge, because rails on the
+  edge itself get no vias.
 
 Clocks
 ------
@@ -28,18 +64,28 @@ Clocks
    * - clock
      - frequency
      - what the chip provides
+     - inside the engine
    * - ``clk``
      - 800 MHz
-     - the core clock in every mode, driven by the tester in shift and capture
+     - the core clock in every mode, driven by the tester in shift and
+       capture
+     - mean arrival 622.3 ps after the pin at the top's registers (run t18),
+       the partitions' registers within -24.3 to +31.1 ps of it (run t21)
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to ``clk``, with no phase relation assumed
+     - mean arrival 607.7 ps at the top's registers (run t18), the
+       partitions' within +17.2 to +33.6 ps of it (run t21)
    * - ``shift_clk_out``
      - 100 MHz, output
-     - phase 0 of the shift clocks, for timing the scan ports
+     - a route to the tester, which times the scan ports against it
+     - the four phases reach the flops 2.17 to 2.82 ns apart at SS and 2.31
+       to 2.72 ns apart at FF (run t21)
 
+Timing allows 40 ps of setup and 8 ps of hold uncertainty on every clock.
 The engine divides ``clk`` by eight for shift, so ``clk`` must run at 800 MHz
-during a shift burst as well. Both clocks must run while their resets are low.
+during a shift burst as well. Both clocks must run while their resets are
+low.
 
 Resets
 ------
@@ -48,69 +94,80 @@ Resets
 at any time, each alone. Each level synchronizes them with two flops of its own
 domain's clock and resets every register synchronously, so a reset must stay
 low for at least three cycles of its own clock, with that clock running, to
-take effect at both levels. What each reset clears and leaves is in the
-interface specification, Resets.
+take effect at both levels. Inside the engine each reset pin reaches every
+synchronizer within 1.25 ns, and the synchronizers stand in for hold, so the
+chip may drive the resets without a timing relation to either clock. What each
+reset clears and leaves is in the interface specification, Resets.
 
 * A core reset abandons every outstanding AXI transaction. The AXI subordinate
   is in the same reset domain and must be reset with ``rst_n``.
 * A ring reset loses any flit on the ring, and a running job continues.
-* ``rst_n`` also resets the shift clock divider, so both resets must stay high
-  through shift and capture.
+* ``rst_n`` also resets the shift clock divider, and the synchronizer flops of
+  both domains are in the scan chains, so both resets must stay high through
+  shift and capture.
 
-Supplies
---------
+Modes and port budgets
+----------------------
 
-The engine has one supply pair, VDD and VSS, at 0.7 V nominal. Timing is
-signed off at the slow corner, 0.63 V.
+.. list-table::
+   :header-rows: 1
 
-* The bumps lie on a 50 um array over the engine, about 87 sites, with VDD and
-  VSS alternating. Each rail's bumps are then about 71 um apart.
-* The engine's 3% static IR budget runs from the bumps to the cells. The drop
-  in the package and bumps is outside it.
-* The estimated current is about 13.6 mA per bump at 1.25 times the power of
-  the worse workload, from the floorplan's power density. The measured power
-  and IR drop of both workloads are not yet measured.
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``shift_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 1 during a burst
+     - ``clk`` at 800 MHz, divided inside, and ``ring_clk`` held low
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``clk`` pulses at speed, and ``ring_clk`` held low
 
-AXI subordinate
----------------
+The budgets below are the time left outside the engine, counted from the mean
+clock arrival at the engine's port registers. Every minimum delay outside is
+0, every input is driven by a ``BUFx4`` and every output drives 5 fF.
 
-The engine is an AXI4 manager with 512-bit data, 40-bit addresses and 6-bit
-IDs. It expects from the subordinate:
+.. list-table::
+   :header-rows: 1
 
-* Single-beat INCR transfers of 64 bytes with ID 0, in both directions, and
-  reads returned in issue order.
-* Up to 64 reads and 16 writes outstanding. The subordinate may throttle them
-  with its ready signals.
-* Tolerance of ``axi_rready`` held low. The engine stops the R channel while
-  the transmitter queue for the head beat is full.
-* Acceptance of AW without waiting for W. A write's W beat comes in the same
-  cycle as its AW or later.
-* SLVERR or DECERR for a failed transfer. The job still completes and reports
-  the first errored address.
-* Input timing of 560 ps after the clock edge, and 600 ps outside for the
-  engine's outputs, both counted from the mean clock arrival at the engine's
-  port registers.
+   * - ports
+     - ``func`` and ``capture``
+     - ``shift``
+   * - AXI inputs
+     - 560 ps, on ``clk``
+     - 4.0 ns, on ``shift_clk0``
+   * - AXI outputs
+     - 600 ps, on ``clk``
+     - 4.0 ns, on ``shift_clk0``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4.0 ns, on ``ring_clk``
+     - 4.0 ns, on ``shift_clk0``
+   * - ``scan_in``, ``scan_out``
+     - 100 ps, on ``clk``, carrying nothing in these modes
+     - 4.0 ns (40%), on ``shift_clk_out`` at the port
+   * - ``shift_en``
+     - 500 ps, on ``clk``
+     - 500 ps, on ``clk``
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside
+   * - ``test_mode``, ``scan_en``
+     - static
+     - static
 
-The full channel rate needs a read latency of 80 ns (64 cycles) or less,
-because at most 64 reads are outstanding. A longer latency lowers the share of
-the channel that the engine can use.
-
-Ring controller
----------------
-
-The ring runs on ``ring_clk``, with 4.0 ns outside for its ports. The top
-station is hop 0 and ``u_partN`` is hop ``N+1``.
-
-* The controller keeps exactly one request on the ring and waits for its
-  response before it sends the next. A second request to a station that is
-  still busy leaves the ring unanswered.
-* A request for hop 9 or above, or one lost to a ring reset, is never
-  answered, so the controller needs a time-out of its own.
-* Writes to ``CONTROL`` and to the job registers are discarded while a job
-  runs. Software writes the job registers, starts the job and polls
-  ``STATUS`` until done is set.
-* The throughput of a job is the sum of every lane's ``STEPS`` divided by
-  ``CYCLES``.
+The mean ``clk`` arrival at the top's registers is 622.3 ps after the pin
+(run t18). A subordinate whose clock arrives earlier or later than that loses
+the difference from its own side of the budget.
 
 Test
 ----
@@ -118,24 +175,36 @@ Test
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
-``test_mode`` is 1 throughout test. A pattern is loaded, captured and unloaded
-as follows:
+The divider rests in state 1111 with every shift clock gate closed, so every
+shift clock is low between bursts. A burst always starts and ends there, and
+within every shift cycle the phases pulse in the order 2, 3, 0, 1, 2.5 ns
+apart (design specification, Shift clock divider). ``test_mode`` is 1
+throughout test. A pattern is loaded, captured and unloaded as follows:
 
 #. With ``clk`` and ``ring_clk`` held low, raise ``scan_en``.
 #. Run ``clk`` at 800 MHz and raise ``shift_en``. Each shift cycle takes
-   eight ``clk`` cycles, and the burst length is set by when ``shift_en``
-   falls (design specification, Shift clock divider).
+   eight ``clk`` cycles, 10 ns.
 #. Change ``scan_in`` within 4.0 ns after a rising edge of ``shift_clk_out``,
    never before it. Read ``scan_out`` from 6.0 ns after a rising edge until
    the next one.
-#. Lower ``shift_en`` and wait at least 16 ``clk`` cycles. Then, with ``clk``
-   held low, lower ``scan_en``.
-#. Give the capture pulses on ``clk`` at speed, and hold ``clk`` low again.
+#. ``shift_en`` is sampled once per shift cycle, on the ``clk`` edge three
+   cycles after ``shift_clk_out`` rises. For a burst of N shift cycles, lower
+   it after the sample that ends cycle N-1 and before the one that ends
+   cycle N.
+#. Wait at least 16 ``clk`` cycles after ``shift_en`` falls, for the divider
+   to finish its cycle and run one more with every gate closed. Then, with
+   ``clk`` held low, lower ``scan_en``.
+#. Give the capture pulses on ``clk`` at 800 MHz (two in our capture check),
+   and hold ``clk`` low again.
 #. Raise ``scan_en`` and shift the result out while the next pattern goes in.
 
+A load and an unload each take as many shift cycles as the longest chain.
 In the routed netlists of run t16 each partition chain holds 1,463 or 1,464
 flops, and each engine chain about 1,250 top flops followed by two
-partition chains, 4,172 to 4,176 flops in all.
+partition chains, 4,172 to 4,176 flops in all. One pattern therefore takes
+4,176 shift cycles, 41.8 us, with its unload overlapped with the next load,
+plus the two capture pulses and the mode changes. ``make check-scan-capture``
+runs this sequence on the routed top of run t21, without delays.
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -161,14 +230,108 @@ minimum delay from ``clk`` in the partition's shift constraints, so the
 partition tolerates ``ring_clk`` arriving up to about 300 ps after ``clk``
 at its pins in shift mode; in the other direction no chain link crosses.
 
+Power
+-----
+
+The engine has one supply pair, VDD and VSS, at 0.7 V nominal. Timing is
+signed off at the slow corner, 0.63 V.
+
+* The bumps lie on a 50 um array over the engine, with VDD and VSS
+  alternating, so each rail's bumps are about 71 um apart. Our static IR
+  check places 15 x 6 sites, centred on the die, 45 a rail.
+* The top's supply pins are its M9 straps, 1.6 um wide at a 12.5 um pitch,
+  which the chip's bumps feed. M8 straps of the same width and pitch cross
+  them. M7 straps (0.544 um wide, 10.8 um pitch) cross every partition's M6
+  supply pins and feed the spine's M5 straps and M1 and M2 rails. Each
+  partition's M6 straps continue through its reserved band.
+* The static IR limit is 3% per rail at 1.25 times the power of the worse
+  workload, from the bumps to the cells, shared as 2.5% for the top and 0.5%
+  for the partition. The drop in the package and bumps is outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, sign-off, whole engine
+     - 423.0 mW
+     - t21
+   * - power, sign-off, one partition
+     - 51.9 mW
+     - p7
+   * - current at 1.25 times power, 0.7 V
+     - 755 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
+     - t21, derived from the power
+   * - static IR, functional workload, 1.25 x power
+     - VDD 2.997% (2.715% top, 0.282% partition), VSS 1.95%
+     - t21, ``make check-ir``
+   * - static IR, shift with random fill, 1.25 x power
+     - VDD 0.67%, VSS 0.57%
+     - t21, ``make check-ir``
+
+The IR figures rest on these assumptions:
+
+* Each bump feeds its rail over a square pad of 25 um. With 40 um pads the
+  top's drop is 2.55%, and with 1 um pads 4.41%.
+* The partition's activity is that of its last sign-off workload run, scaled
+  from the whole bench run to the job, and every pin of the top switches 0.2
+  times a cycle.
+* Each SRAM is counted at 3.0 mW (``fakeram_256x128``) or 1.5 mW
+  (``fakeregfile_128x64``) when active and 0.2 mW when idle, in place of its
+  library power, where sign-off's power adds these figures to the library's.
+  The SRAM views are typical only, so these figures are estimates.
+
+The top's drop of 2.715% is over its 2.5% share, and the total meets 3% with
+little margin. Sign-off's IR check of the top, against 2.0% at 1 x power,
+passes (run t21).
+
+AXI subordinate
+---------------
+
+The engine is an AXI4 manager with 512-bit data, 40-bit addresses and 6-bit
+IDs. It expects from the subordinate:
+
+* Single-beat INCR transfers of 64 bytes with ID 0, in both directions, and
+  reads returned in issue order.
+* Up to 64 reads and 16 writes outstanding. The subordinate may throttle them
+  with its ready signals.
+* Tolerance of ``axi_rready`` held low. The engine stops the R channel while
+  the transmitter queue for the head beat is full.
+* Acceptance of AW without waiting for W. A write's W beat comes in the same
+  cycle as its AW or later.
+* SLVERR or DECERR for a failed transfer. The job still completes and reports
+  the first errored address.
+
+The full channel rate needs a read latency of 80 ns (64 cycles) or less,
+because at most 64 reads are outstanding. A longer latency lowers the share of
+the channel that the engine can use.
+
+Ring controller
+---------------
+
+The ring runs on ``ring_clk``. The top station is hop 0 and ``u_partN`` is
+hop ``N+1``.
+
+* The controller keeps exactly one request on the ring and waits for its
+  response before it sends the next. A second request to a station that is
+  still busy leaves the ring unanswered.
+* A request for hop 9 or above, or one lost to a ring reset, is never
+  answered, so the controller needs a time-out of its own.
+* Writes to ``CONTROL`` and to the job registers are discarded while a job
+  runs. Software writes the job registers, starts the job and polls
+  ``STATUS`` until done is set.
+* The throughput of a job is the sum of every lane's ``STEPS`` divided by
+  ``CYCLES``.
+
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. ``make
 views-partition`` writes the routed partition's views into
 ``build/spgemm_partition/views``, which the top reads for its own synthesis
-and layout. ``make final-top`` writes the top's GDS, netlist, parasitics and
-constraints into ``build/spgemm_top/final``.
+and layout. ``make final-top`` writes the top's DEF, GDS, netlist,
+parasitics and constraints into ``build/spgemm_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -180,16 +343,21 @@ constraints into ``build/spgemm_top/final``.
    * - GDS
      - partition; top, merged with the partition's
      - one
-     - partition built and signed off; top built from a clean detailed route (run t16), not signed off
+     - partition signed off (run p7), top built from a clean detailed route
+       (run t21) and not signed off
+   * - DEF
+     - top and partition
+     - one
+     - built
    * - LEF abstract
      - partition
      - one
-     - built from the routed partition
+     - built from the routed partition, none for the top
    * - Liberty
      - partition
      - SS, TT and FF, each written in a session of its own, from constraints
        without the ports' driving cell
-     - built from the routed partition
+     - built from the routed partition, none for the top
    * - netlist
      - top and partition, with scan
      - one
@@ -197,7 +365,7 @@ constraints into ``build/spgemm_top/final``.
    * - SPEF
      - top and partition
      - one extraction, which serves both corners
-     - built
+     - built with the flow's extraction, not sign-off's
    * - SDC
      - top and partition
      - ``func``, ``capture`` and ``shift``
@@ -207,5 +375,23 @@ A timing view written with several corners loaded gives the fast corner the
 slow corner's clock-to-output delays and hides hold misses at the level
 above, so each corner's view comes from a session of its own.
 
-The SRAM and register file views have only a typical corner, so timing in the
-Liberty views that passes through them is an estimate.
+Known limits
+------------
+
+* The top is not signed off. Its whole sign-off of run t21 passed every item
+  of slack and electrical in every mode and corner, and failed those two
+  checks only on pending rows read as the run started. Six of its 28 timing
+  exceptions match no path in sign-off's reading. No whole run has been made
+  since.
+* The throughput goal is 7.2 merge steps a cycle. The bench measured 7.478,
+  and no whole sign-off run has judged it against that goal.
+* The top's ``clk`` skew over its own registers is 79.5 ps, against the tree's
+  40 ps bound (run t21). Flat timing meets hold with it. The shift clock nets
+  from the divider's gates are buffered by repair, not built as trees.
+* The top's hold buffers are 11.94% of its cell area (run t21). The 8% limit
+  applies to the partition, which has 1.23% (run p7).
+* The SRAM and register file views have only a typical corner, so every
+  timing and power figure that involves them is an estimate, the Liberty
+  views of the partition included.
+* The scan checks simulate without delays. Shift and capture timing rest on
+  sign-off's timing of those modes.

@@ -35,9 +35,10 @@ A job is a range of output rows. For each row the data moves as follows:
 * After the last pass of a tile the lane sends the list up, and the result
   writer in the top packs it into W beats at the row's place in C.
 
-Each partition holds two lanes (``LANES = 2``), so the engine has 16 lanes and
-can make 16 merge steps a cycle. With ``LANES = 1`` every figure that counts
-lanes halves.
+Each partition holds one lane (``LANES = 1``), the lane count that came
+nearest the planned partition size at first synthesis (see Floorplan,
+Partition). The engine therefore has eight lanes and can make eight merge
+steps a cycle. With ``LANES = 2`` every figure that counts lanes doubles.
 
 Partition units
 ~~~~~~~~~~~~~~~
@@ -123,6 +124,232 @@ Top units
      - reset synchronizers, shift clock divider, clock multiplexers
      - hub and columns
 
+Top size
+~~~~~~~~
+
+The plan estimated 16,000 cells for the top. The synthesized top has 47,494
+cells beside the eight partition instances (run t21), 99% of the 48,000 that
+the size check allowed at 1.5 times the 32,000 planned before. Every unit
+below serves a function of the interface specification, so none is cut to fit,
+and the planned size of the top is 48,000 cells. The estimate missed mostly
+storage: the registers alone are 19,957 cells, 42% of the total.
+
+The table gives registers and cells by unit from two syntheses of the top
+with every module kept, both with the flow's libraries, constraints and
+partition timing view. In the first, each module is built alone within its
+borders. In the second, the logic is optimized across the borders, as in the
+flow's flat synthesis, and then grouped back into the modules. The second
+gives exactly the 47,494 cells of the flat netlist, and both give the same
+registers. The cells include 251 clock gates, which stand in for load
+multiplexers on the wide register banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - registers
+     - cells, unit alone
+     - cells, flat
+   * - read arbiter and queue of issued reads
+     - 1
+     - 3,229
+     - 6,040
+     - 5,812
+   * - AR slice
+     - 1
+     - 109
+     - 210
+     - 369
+   * - R register and beat dispatch
+     - 1
+     - 617
+     - 1,457
+     - 828
+   * - AW, W and B slice
+     - 1
+     - 365
+     - 609
+     - 1,032
+   * - row sequencer
+     - 1
+     - 1,319
+     - 3,532
+     - 2,561
+   * - lane loaders
+     - 8
+     - 1,472
+     - 5,803
+     - 5,269
+   * - B-row coalescer
+     - 1
+     - 1,696
+     - 7,892
+     - 6,114
+   * - ``dn_`` transmitters
+     - 8
+     - 4,392
+     - 10,447
+     - 7,121
+   * - ``up_`` receivers
+     - 8
+     - 3,240
+     - 5,618
+     - 3,679
+   * - result writer
+     - 1
+     - 2,687
+     - 7,798
+     - 7,588
+   * - ring station
+     - 1
+     - 201
+     - 644
+     - 841
+   * - job registers
+     - 1
+     - 571
+     - 2,028
+     - 1,380
+   * - shift divider, shift clock gates, clock multiplexers, reset
+       synchronizers
+     - 1, 4, 18, 2
+     - 12
+     - 84
+     - 77
+   * - top level: ring output register, logic between units
+     -
+     - 47
+     - 666
+     - 4,823
+   * - total
+     -
+     - 19,957
+     - 52,828
+     - 47,494
+
+The borders cost 5,334 cells, 11% of the flat count. Across the borders,
+synthesis builds once what several units compute from the same signals, and
+merges selections that pass through a border. The largest case is the choice
+of a beat's first flit from the R register, which every transmitter makes for
+itself: in the flat netlist 667 cells at the top level read the R register and
+feed the transmitters. Shared cells belong to no single unit and stay at the
+top level, which is why that row grows from 666 to 4,823 cells while the
+transmitters shrink by 3,326. The crossbar has no cells in synthesis. It is
+the R register's outputs wired to every transmitter, and the layout adds its
+repeaters.
+
+Queue and buffer depths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each depth in the top follows from the loop or the rate that its buffer
+serves. A link loop is counted from the cycle in which a flit or request is
+sent to the first cycle in which its returned credit can send another, with
+every link signal registered at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - depth
+     - derivation
+   * - ``dn_`` transmitter beat
+     - one beat: flit 0 in the output register, flits 1 to 3 in the beat
+       queue
+     - A beat leaves the R register in one cycle and takes four cycles on the
+       link. The scheduler gives a partition no two beats within four cycles,
+       and a beat for a transmitter that is still busy waits in the R
+       register, so the transmitter holds one beat. With two lanes the queue
+       keeps all four flits, because a beat for both lanes is sent twice.
+   * - receive buffer credits, per lane
+     - 4 flits
+     - The loop is 6 cycles: the top's output register, the partition's
+       input register, the receive buffer, the partition's credit register,
+       the top's credit register and the credit counter. A flit of two
+       elements takes two cycles to drain, so its credit comes back in 7.
+       The lane drains half a flit a cycle, which 3.5 credits cover, and four
+       let a whole beat leave at link rate into the four-flit receive buffer.
+   * - B FIFO credits, per lane
+     - 256 elements
+     - With one lane the partition chains both 128-word register files into
+       one B FIFO. The coalescer reserves elements when a beat's read issues,
+       and the partition returns one for each element that the merge takes.
+   * - B-row requests, per lane (the coalescer's lane order)
+     - 8 rows
+     - The depth of the lane's B-row length FIFO, so that FIFO needs no
+       credit (interface specification, Down link). Eight rows in flight
+       cover passes of 21 cycles or more at the B-row latency of 170 cycles
+       (see Target).
+   * - coalescer fetch table
+     - 8 fetches
+     - One for each lane. A fetch holds its entry from its intake until its
+       last beat is read: a pointer read of about one memory latency, then
+       its beats, at most one every eight cycles to a lane while other lanes
+       have beats. Eight entries keep a B row in flight for every lane whose
+       passes last that long, about 110 cycles for a 32-element row at
+       80 cycles of latency. A row shared by several lanes takes one entry.
+   * - ``up_`` receiver, B-row requests
+     - 4 flits
+     - The loop is 6 cycles: the partition's output register, the receiver's
+       buffer and valid register, the coalescer's pop register, the
+       receiver's credit register, and the partition's credit register and
+       counter. A lane needs one B row a pass, but its walker asks for up to
+       eight at once when its pass queue is empty, as at the start of a job.
+       Four credits send the first four on
+       consecutive cycles and the rest one loop later, within about 10
+       cycles, against a B-row latency of 170.
+   * - ``up_`` receiver, result flits
+     - 2 flits
+     - The loop is 6 cycles, as for requests, with the result writer's pop
+       register in place of the coalescer's. The writer takes at most one
+       flit a cycle from the eight receivers in turn, an eighth of a flit a
+       cycle for each when all partitions write, which one credit covers. The
+       second holds the next flit at the pin edge while one waits for the
+       pick. A partition that writes alone gets two flits in six cycles,
+       0.67 elements a cycle, while a last pass can make one a cycle, so its
+       lane then waits on its own result queue.
+   * - R register
+     - one beat
+     - The B element latency of 5 cycles has no spare stage, so the R channel
+       has no slice and a beat lands in the R register. It stays there until
+       every transmitter in its destination mask has taken it, and
+       ``axi_rready`` is raised only when the R register is sure to be free.
+   * - queue of issued reads
+     - 64 entries, 62 and two head registers
+     - One entry for each read from issue until its beat returns, the
+       interface's 64 outstanding reads. That carries one beat a cycle up to
+       64 cycles (80 ns) of read latency (see Memory bandwidth).
+       Configuration flits and empty B rows take an entry without a read, in
+       their place in the order.
+   * - AR slice
+     - 3 addresses
+     - A read holds its reservation from its grant: one stage in the
+       registered grant for a mask or A read, one in the issue stage, and
+       then its entry on the bus. Three entries cover those stages, so reads
+       issue one a cycle while ``axi_arready`` is high.
+   * - AW, W and B slice
+     - 2 writes
+     - One write on the bus and one behind it, so that a write a cycle flows
+       although the slice's count is registered.
+   * - result writer, rows per lane
+     - 2 rows
+     - A lane receives its next row while the current one runs, because its
+       list buffers are double-buffered. The writer keeps the row number,
+       start and end of both, and the sequencer gives a lane a row only while
+       its second place is free.
+   * - result writer, outstanding writes
+     - 16 writes
+     - The interface's limit of 16 outstanding writes. Each keeps its offset
+       until its B response, for ``ERR_ADDR``. At 80 cycles of write latency
+       that carries 0.2 writes, up to 0.4 result elements, a cycle.
+   * - row sequencer, pointer caches
+     - one beat each for A and M
+     - A beat holds 16 row pointers, so one read serves 16 consecutive rows,
+       and a row's pointer pair needs a new read only at a beat boundary.
+   * - lane loader credits
+     - 2 mask tiles, 2 A segments
+     - The partition's ping and pong list buffers.
+
 Job processing
 --------------
 
@@ -159,21 +386,21 @@ Throughput
 Target
 ~~~~~~
 
-The target is at least 14.4 merge steps a cycle on the plus-times workload,
-90% of the 16 that the lanes can make. The testbench reads every lane's
+The target is at least 7.2 merge steps a cycle on the plus-times workload,
+90% of the eight that the lanes can make. The testbench reads every lane's
 ``STEPS`` counter and the top's ``CYCLES`` register over the ring and prints
 the figure. A lane loses steps in three ways:
 
 * Start-up. Every lane waits for its row pointers, its first mask tile and A
   segment, and then its first B row's pointers and elements. That is about four
-  memory latencies, plus the loading of 16 tiles at eight elements a cycle.
+  memory latencies, plus the loading of eight tiles at eight elements a cycle.
 * Tail imbalance. Near the end of a job the lanes finish their last rows at
   different times. With rows handed out as lanes free up, a lane idles on
   average about half a row's time, so a job of R rows per lane loses about
   1/(2R) of its steps.
 * B-row latency. A B row needs a pointer read and then its element reads,
   about two memory latencies plus a few link cycles. The walker asks for B
-  rows ahead, as far as the lane's B-row length FIFO and the 128 B FIFO
+  rows ahead, as far as the lane's B-row length FIFO and its 256 B FIFO
   credits allow, so the lane sees no gap while its requests in flight cover
   that time.
 
@@ -186,11 +413,13 @@ Memory bandwidth
 ~~~~~~~~~~~~~~~~
 
 The channel delivers 64 bytes a cycle at 800 MHz, which is eight elements a
-cycle for 16 lanes, or one fresh element for every two merge steps. A pass
-over a mask tile of ``m`` entries and a B row of ``b`` elements takes at least
-``m + b`` steps and reads ``b`` elements, so the lanes can run at full rate
-while ``b <= m`` on average. A B row fetched once for several lanes counts
-once, which helps. The workload is chosen inside this bound, so that its figure
+cycle, one fresh element for every merge step of the eight lanes. A pass over
+a mask tile of ``m`` entries and a B row of ``b`` elements takes at least
+``m + b`` steps and reads ``b`` elements, so the B rows alone stay below the
+channel's rate, and the mask tiles, A segments and pointers share the rest.
+With two lanes a partition the lanes could run at full rate only while
+``b <= m`` on average. A B row fetched once for several lanes counts once,
+which helps. The workload is chosen inside this bound, so that its figure
 measures the lanes and the read scheduling rather than the channel.
 
 The interface allows 64 reads outstanding. At 100 ns latency that carries
@@ -203,7 +432,7 @@ Read scheduling
 Every read is one beat with ID 0, so beats return in issue order and the R
 register routes each one from the queue of issued reads. Reserving a lane's
 receive buffer when its read issues would allow one beat in flight per lane.
-At 100 ns that is 16 x 64 bytes per 100 ns, 10.2 GB/s of the 51.2 GB/s
+At 100 ns that is 8 x 64 bytes per 100 ns, 5.1 GB/s of the 51.2 GB/s
 channel. So the top reserves only store space at issue:
 
 * B FIFO elements for the valid elements of a B beat, and a mask or A buffer
@@ -366,14 +595,11 @@ The M5 straps end 1.35 um inside the spine, short of the partitions' pin
 edges, so that the wires leaving the partitions' M5 pins have room to turn.
 
 The column logic also needs its area. At each column the two ``up_``
-receivers hold four request flits of 33 bits and two result flits of 137
-bits each, about 810 flops. The two ``dn_`` transmitters hold about 1,050 flops
-for the beats being serialized, and the same again for one queued beat each.
-With the link registers that is about 3,500 scan flops of 0.36 um2 in a
-spine area of 196 x 15 um, about 43% from the flops alone. The first top
-placement must therefore confirm the spine height at the columns as well as
-at the hub. The flop count also lies above the 16,000
-cells estimated for the top.
+receivers hold 810 flops and the two ``dn_`` transmitters 1,098 with their link
+registers (see Top size). That is about 1,900 scan flops of 0.36 um2, or
+690 um2 from the flops alone, 24% of a 194 um column of the first 15 um spine.
+The first top placement must therefore confirm the spine height at the
+columns as well as at the hub.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -837,11 +1063,16 @@ Budgets
      - at most 5 cycles from the R register
      - bench run directed
    * - throughput, plus-times
-     - at least 14.4 merge steps a cycle
+     - at least 7.2 merge steps a cycle, 90% of one step per lane per cycle
+       with ``LANES = 1``
      - bench run workload
    * - cells
-     - 25,000 partition, 16,000 top
-     - first synthesis
+     - 25,000 partition (estimate), 48,000 top (planned, see Top size)
+     - first synthesis, sign-off size check
+   * - die area
+     - at most 24,110 um2 partition and 260,600 um2 top, the outlines at RTL
+       freeze
+     - sign-off goals
 
 The SRAM and register file views have only a typical corner, so every timing
 and power figure that involves them is an estimate.
