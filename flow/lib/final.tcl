@@ -6,16 +6,12 @@ global_connect
 check_placement
 
 # HAND-OFF
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
+# The parasitics are extracted as sign-off extracts them.
 write_db $results/final.odb
-write_def $results/final.def
 write_verilog $results/final.v
 write_sdc $results/final.sdc
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+source flow/lib/parasitics.tcl
+extract_as_signoff $results/final.def $results/final.spef
 
 # REPORTS
 report_design_area

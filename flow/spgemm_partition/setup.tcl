@@ -2,12 +2,14 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
 # TECHNOLOGY AND CELLS
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef
+foreach lef $lefs {
+  read_lef $lef
+}
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }

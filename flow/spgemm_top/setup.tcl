@@ -2,11 +2,14 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
 # TECHNOLOGY, CELLS AND THE PARTITION
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $::env(FLOW_PARTITION_LEF)
+lappend lefs $::env(FLOW_PARTITION_LEF)
+foreach lef $lefs {
+  read_lef $lef
+}
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
