@@ -18,26 +18,50 @@ source $platform/setRC.tcl
 # in, those of scan flops too: sign-off times them in shift mode, and read
 # 16 of them short by up to 22 ps at FF on run t17, where they had been
 # left out.
-# Sign-off extracts the wires otherwise than this session and read shift
-# hold 16 ps worse at a scan input on run t19 (-5.3 ps at SS where the
-# flow's extraction read +10.7 ps), so the scan inputs' paths are repaired
-# as if the tester launched 20 ps early. A hold margin of 20 ps on every
-# shift path instead (run t20) took 6,400 more buffers and left the links'
-# paths into the partitions' pins short.
 set_mode shift
-set_input_delay -clock shift_clk_out -min -20 [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports -filter "direction == input" {axi_* ring_* shift_en rst_n ring_rst_n}]
 set_false_path -hold -to [get_ports -filter "direction == output" {axi_* ring_*}]
 set_mode func
 
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database
-# and routed again in place. The hold margin is 10 ps: sign-off read a ring
-# register's scan input 1.1 ps short at FF on run t18, where the flow had
-# read it over the margin of 5 ps then.
+# and routed again in place, first on the layout tool's own extraction and
+# then in rounds on sign-off's. The two differ most at the scan inputs,
+# where sign-off read shift hold 16 ps worse on run t19. On sign-off's
+# extraction this session and sign-off read the worst hold end of run t21's
+# routed top within 1.0 ps in func at SS and FF, so hold keeps a margin of
+# 2 ps there and none on the layout tool's own extraction.
+set hold_margin 2
 source tools/hooks/eco.tcl
-repair_routed 10
+repair_routed 0
 check_antennas -report_file $results/antenna.rpt
+
+source flow/lib/parasitics.tcl
+source flow/lib/route.tcl
+# Up to three rounds of repair, each judged on a fresh extraction.
+for {set round 1} {1} {incr round} {
+  extract_as_signoff $results/eco_$round.def $results/eco_$round.spef
+  report_figures eco_signoff_$round
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {($setup_slack > -0.05 && $hold_slack >= $hold_margin) || $round > 3} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 {*}$::env(FLOW_REPAIR_DESIGN_OPTIONS)
+  if {$setup_slack <= -0.05} {
+    repair_timing -setup
+  }
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  clear_overflow
+  global_route -end_incremental
+  if {[overflow] > 0} {
+    error "ECO round $round overflows on [overflow] gcell edges"
+  }
+  detailed_route -output_drc $results/eco_drc_$round.rpt -droute_end_iter 64
+}
+check_antennas -report_file $results/antenna_signoff.rpt
 
 # REPORTS
 report_design_area
