@@ -8,7 +8,7 @@ top_layout_env = FLOW_LIBS='$(TOP_LAYOUT_LIBS)' FLOW_LIBS_FAST='$(CELL_LIBS_fast
 	FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef FLOW_SDC='$(TOP_SDC)' FLOW_CASE_PORTS='scan_en test_mode'
 
 $(T)/cts/inputs.sha: $(T)/place/place.odb FORCE
-	$(call stamp,$(T)/place/place.def $(PARTITION_VIEWS) flow/$(TOP)/cts.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS) $(CTS_OPTIONS_$(TOP)))
+	$(call stamp,$(T)/place/place.def $(PARTITION_VIEWS) flow/$(TOP)/cts.tcl flow/$(TOP)/restitch.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS) $(CTS_OPTIONS_$(TOP)))
 
 $(T)/cts/cts.odb: $(T)/cts/inputs.sha
 	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_PLACED=$(T)/place/place.odb FLOW_CTS_OPTIONS='$(CTS_OPTIONS_$(TOP))' \
