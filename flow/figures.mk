@@ -138,3 +138,30 @@ check-ir-cases:
 	rm -f $(IR_CASES_DIR)/$(fault).odb &&) true
 	@$(call expect_fail,stale_activity,$(call ir_partition_run,$(IR_PARTITION_DB),$(IR_PARTITION_SPEF),tests/cases/stale_activity.tcl,func,$(IR_CASES_DIR)/stale_activity),$(ir_message_stale_activity),$(IR_CASES_DIR)/stale_activity/ir_func.log,$(IR_CASES_DIR))
 	@echo "IR CASES PASS: $(words $(IR_FAULTS) stale_activity) bad inputs failed" | tee $(IR_CASES_DIR)/verdict
+
+# SETUP AT THE TOP'S FLIP-FLOPS
+# Worst setup slack and the five worst paths to edge-triggered registers in
+# each mode at the slow corner, the lockup latches left out.
+SETUP_FLOPS_DIR := $(T)/setup_flops
+.PHONY: report-setup-flops
+
+report-setup-flops:
+	@mkdir -p $(SETUP_FLOPS_DIR)
+	@$(foreach mode,func shift capture,FLOW_LIBS='$(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib' \
+	FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef FLOW_RESULTS=$(SETUP_FLOPS_DIR) FLOW_BLOCK=$(TOP) \
+	FLOW_DB=$(FIGURES_TOP_DB) FLOW_SPEF='$(FIGURES_TOP_SPEF)' FLOW_SDC='constraints/$(TOP).$(mode).sdc' FLOW_MODE=$(mode) \
+	$(call layout,flow/check/setup_flops.tcl,$(SETUP_FLOPS_DIR)/setup_flops_$(mode).log) && \
+	grep -h -E '^(SETUP_FLOPS|FAIL)' $(SETUP_FLOPS_DIR)/setup_flops_$(mode).log &&) true
+
+# HOLD BUFFERS BY CLASS
+# The top's hold buffers counted by the kind of end they serve.
+HOLD_CLASSES_DIR := $(T)/hold_classes
+HOLD_CLASSES_DB ?= $(FIGURES_TOP_DB)
+.PHONY: report-hold-classes
+
+report-hold-classes:
+	@mkdir -p $(HOLD_CLASSES_DIR)
+	@FLOW_LIBS='$(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib' FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef \
+	FLOW_RESULTS=$(HOLD_CLASSES_DIR) FLOW_BLOCK=$(TOP) FLOW_DB=$(HOLD_CLASSES_DB) \
+	$(call layout,flow/check/hold_classes.tcl,$(HOLD_CLASSES_DIR)/hold_classes.log)
+	@grep -h -E '^(HOLD_CLASS|FAIL)' $(HOLD_CLASSES_DIR)/hold_classes.log
