@@ -72,3 +72,11 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(
 # $(call simulate_netlist,FILE LIST,TOP,SEED,LOG): a netlist with the kit's
 # cell models, from unknown state, with their timing paths and checks off.
 simulate_netlist = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+
+# $(call simulate_netlist_delays,FILE LIST,TOP,SEED,LOG,CORNER,SCOPE=SDF...): the
+# same with the delays of SDF files, the shortest at the fast corner and the
+# longest at the slow one. Failed timing checks are listed in LOG.checks and
+# leave the registers alone.
+simulate_netlist_delays = poppy sim -tchk_report $(4).checks -sdf_port_wires \
+	$(foreach sdf,$(6),-sdf $(if $(filter fast,$(5)),min,max):$(sdf)) \
+	--threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
