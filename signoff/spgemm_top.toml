@@ -49,6 +49,18 @@ name = ["shift_en"]
 modes = ["func", "capture"]
 input_ns = [0.0, 0.5]
 
+# Shift mode through the columns. The RTL has no scan path, so the run
+# loads and unloads the configuration ring, which in shift mode passes every
+# column on its own shift phase. On the final netlist the top's registers
+# shift scan data instead, so the run stays out of the gate-level runs.
+[[extra_bench]]
+top = "spgemm_tb"
+files = ["models/ICGx1_ASAP7_75t_R.v", "models/AO22x2_ASAP7_75t_R.v", "models/INVx2_ASAP7_75t_R.v",
+  "tb/spgemm_ref_pkg.sv", "tb/spgemm_tb_pkg.sv", "tb/spgemm_axi_memory.sv", "tb/spgemm_ring_controller.sv",
+  "tb/spgemm_tb.sv"]
+plusargs = ["+test=shift"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -93,6 +93,17 @@ module spgemm_ring_controller (
     ring_in_data = '0;
   endtask
 
+  // FLIT HELD AT THE RING INPUT
+  // In shift mode the top station samples ring_in on shift_clk_out, so the
+  // caller times the flit itself.
+  task automatic drive(bit valid, bit [1:0] kind, bit [3:0] hop, bit [7:0] addr, bit [31:0] data);
+    ring_in_valid = valid;
+    ring_in_kind = kind;
+    ring_in_hop = hop;
+    ring_in_addr = addr;
+    ring_in_data = data;
+  endtask
+
   // WAIT FOR A FLIT AT THE RING OUTPUT
   task automatic expect_flit(bit [1:0] kind, bit [7:0] addr, int cycles, output bit found,
                              output bit [31:0] data, input bit [3:0] hop = 4'd0);

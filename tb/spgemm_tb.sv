@@ -10,6 +10,8 @@ module spgemm_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  bit   clk_hold = 1'b0;         // clock stays low while set
+  bit   ring_clk_hold = 1'b0;
 
   initial begin
     real value;
@@ -17,13 +19,13 @@ module spgemm_tb;
       period_ns = value;
     if ($value$plusargs("ring_period_ns=%f", value))
       ring_period_ns = value;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk & ~clk_hold;
   end
 
   // The ring clock starts at an odd offset so its edges drift across the core clock.
   initial begin
     #3.37;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk & ~ring_clk_hold;
   end
 
   // DUT
@@ -1614,6 +1616,198 @@ module spgemm_tb;
     run_simple(t);
   endtask
 
+  // SHIFT MODE THROUGH THE COLUMNS
+  // In shift mode every ring station runs on its column's shift phase and the
+  // top station on shift_clk0, so the ring is a chain through all four
+  // columns that the RTL keeps. The phases pulse in the order 2, 3, 0, 1, so
+  // a flit waits for the next shift cycle on the step from the top station
+  // into column 0 and on both steps from column 1 into column 2, and crosses
+  // the ring in three shift cycles.
+  localparam int SHIFT_RING_CYCLES = 3;
+
+  typedef struct {
+    bit        valid;
+    bit [1:0]  kind;
+    bit [3:0]  hop;
+    bit [7:0]  addr;
+    bit [31:0] data;
+  } ring_flit;
+
+  int shift_pulses = 0;
+
+  always @(posedge shift_clk_out)
+    shift_pulses++;
+
+  // scan_en changes only while clk is held low
+  task automatic set_scan_en(bit value);
+    clk_hold = 1'b1;
+    wait (!clk);
+    #(period_ns);
+    scan_en = value;
+    #(period_ns);
+    clk_hold = 1'b0;
+  endtask
+
+  // ring_clk rests low through test mode, so its multiplexers also switch
+  // between two low clocks
+  task automatic enter_shift();
+    ring_clk_hold = 1'b1;
+    wait (!ring_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    set_scan_en(1'b1);
+    @(negedge clk);
+    shift_en = 1'b1;
+  endtask
+
+  // The flit is held at ring_in from the falling edge of shift_clk_out before
+  // the rising edge that samples it, and ring_out is read at the next falling
+  // edge. In the last cycle of a burst shift_en falls between the cycle's
+  // rising edge and the sample that ends it.
+  task automatic shift_step(ring_flit in, output ring_flit out, input bit last = 1'b0);
+    u_ring.drive(in.valid, in.kind, in.hop, in.addr, in.data);
+    @(posedge shift_clk_out);
+    if (last) begin
+      @(negedge clk);
+      shift_en = 1'b0;
+    end
+    @(negedge shift_clk_out);
+    out.valid = ring_out_valid;
+    out.kind = ring_out_kind;
+    out.hop = ring_out_hop;
+    out.addr = ring_out_addr;
+    out.data = ring_out_data;
+  endtask
+
+  task automatic leave_shift();
+    int pulses;
+    u_ring.drive(1'b0, '0, '0, '0, '0);
+    repeat (16) @(posedge clk);
+    pulses = shift_pulses;
+    @(negedge clk);
+    set_scan_en(1'b0);
+    test_mode = 1'b0;
+    ring_clk_hold = 1'b0;
+    repeat (16) @(posedge clk);
+    if (shift_pulses != pulses)
+      fail($sformatf("shift: shift_clk_out pulsed %0d times after the burst ended", shift_pulses - pulses));
+  endtask
+
+  // One register access in shift mode, with nothing else on the ring.
+  task automatic shift_access(bit write, int hop, bit [7:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                              inout int cycles);
+    ring_flit request = '{1'b1, write ? 2'd1 : 2'd0, 4'(hop), addr, wdata};
+    ring_flit idle = '{default: '0};
+    ring_flit seen;
+    bit found = 1'b0;
+    string what = $sformatf("shift: read of hop %0d address %02h", hop, addr);
+
+    if (write)
+      what = $sformatf("shift: write of hop %0d address %02h", hop, addr);
+    rdata = '0;
+    shift_step(request, seen);
+    cycles++;
+    if (seen.valid)
+      fail($sformatf("%s: flit kind %0d at ring_out before the request crossed", what, seen.kind));
+    for (int n = 0; n < 40 && !found; n++) begin
+      shift_step(idle, seen);
+      cycles++;
+      if (!seen.valid)
+        continue;
+      if (seen.kind == (write ? 2'd3 : 2'd2) && seen.hop == 4'd0 && seen.addr == addr) begin
+        found = 1'b1;
+        rdata = seen.data;
+      end else begin
+        fail($sformatf("%s: unexpected flit kind %0d hop %0d address %02h", what, seen.kind, seen.hop, seen.addr));
+      end
+    end
+    if (!found)
+      fail($sformatf("%s: no response in 40 shift cycles", what));
+    else if (write && rdata != 0)
+      fail($sformatf("%s: response data %08h, expected 0", what, rdata));
+  endtask
+
+  task automatic test_shift();
+    ring_flit loaded[$];
+    ring_flit unloaded[$];
+    ring_flit flit;
+    ring_flit seen;
+    ring_flit idle = '{default: '0};
+    bit [31:0] data;
+    bit [31:0] pattern[9];
+    int cycles = 0;
+    int first_pulse;
+
+    first_pulse = shift_pulses;
+    enter_shift();
+
+    // Stream: responses pass unchanged, requests for hop 9 and above pass
+    // every station with their hop nine lower, gaps stay gaps.
+    for (int i = 0; i < 24; i++) begin
+      flit.valid = (i % 6 != 5);
+      flit.kind = flit.valid ? 2'(random.range(0, 3)) : 2'd0;
+      flit.hop = (flit.kind[1] || !flit.valid) ? 4'(random.range(0, 15)) : 4'(random.range(9, 15));
+      flit.addr = 8'(random.range(0, 255));
+      flit.data = 32'(random.next());
+      loaded.push_back(flit);
+    end
+    for (int i = 0; i < loaded.size() + SHIFT_RING_CYCLES; i++) begin
+      shift_step((i < loaded.size()) ? loaded[i] : idle, seen);
+      cycles++;
+      unloaded.push_back(seen);
+    end
+    foreach (unloaded[i]) begin
+      ring_flit want = idle;
+      if (i >= SHIFT_RING_CYCLES && loaded[i - SHIFT_RING_CYCLES].valid) begin
+        want = loaded[i - SHIFT_RING_CYCLES];
+        if (!want.kind[1])
+          want.hop = want.hop - 4'd9;
+      end
+      if (unloaded[i].valid != want.valid
+          || (want.valid && (unloaded[i].kind != want.kind || unloaded[i].hop != want.hop
+                             || unloaded[i].addr != want.addr || unloaded[i].data != want.data)))
+        fail($sformatf("shift: cycle %0d ring_out valid %0d kind %0d hop %0d addr %02h data %08h, expected valid %0d kind %0d hop %0d addr %02h data %08h",
+                       i, unloaded[i].valid, unloaded[i].kind, unloaded[i].hop, unloaded[i].addr, unloaded[i].data,
+                       want.valid, want.kind, want.hop, want.addr, want.data));
+    end
+
+    // Every station answers on its own shift phase. A partition's registers
+    // are in its core domain, so its answer also needs the column's clk
+    // multiplexer on the shift clock.
+    for (int hop = 0; hop <= 8; hop++) begin
+      shift_access(1'b0, hop, 8'h00, '0, data, cycles);
+      if (data != ((hop == 0) ? TOP_ID : PART_ID))
+        fail($sformatf("shift: hop %0d ID %08h", hop, data));
+    end
+    for (int hop = 1; hop <= 8; hop++) begin
+      pattern[hop] = 32'(random.next());
+      shift_access(1'b1, hop, 8'h01, pattern[hop], data, cycles);
+      shift_access(1'b1, hop, 8'h04, ~pattern[hop], data, cycles);
+    end
+    for (int hop = 1; hop <= 8; hop++) begin
+      shift_access(1'b0, hop, 8'h01, '0, data, cycles);
+      if (data != pattern[hop])
+        fail($sformatf("shift: hop %0d STEPS0 %08h, expected %08h", hop, data, pattern[hop]));
+    end
+    shift_step(idle, seen, 1'b1);
+    cycles++;
+    if (seen.valid)
+      fail($sformatf("shift: flit kind %0d at ring_out after the last response", seen.kind));
+
+    leave_shift();
+    if (shift_pulses - first_pulse != cycles)
+      fail($sformatf("shift: %0d shift_clk_out pulses in a burst of %0d cycles", shift_pulses - first_pulse, cycles));
+    $display("shift: burst of %0d shift cycles", cycles);
+
+    // What was written in shift mode stays, and the ring works on ring_clk again.
+    u_ring.flush_seen();
+    for (int hop = 1; hop <= 8; hop++) begin
+      expect_reg(hop, 8'h01, pattern[hop], '1, "STEPS0 after shift");
+      expect_reg(hop, 8'h04, ~pattern[hop], '1, "ROWS0 after shift");
+    end
+    expect_reg(0, 8'h00, TOP_ID, '1, "top ID after shift");
+  endtask
+
   function automatic elem_q none_row();
     elem_q row;
     return row;
@@ -1711,6 +1905,14 @@ module spgemm_tb;
     end
   end
 
+  initial begin
+    wait (test_go);
+    if (test_name == "shift") begin
+      test_shift();
+      test_finished = 1'b1;
+    end
+  end
+
   //=====================================================================
   // MAIN
   //=====================================================================
@@ -1741,7 +1943,7 @@ module spgemm_tb;
     end
 
     if (!(test_name inside {"workload", "registers", "semirings", "tiles", "empty", "broadcast", "random", "errors",
-                            "core_reset", "ring_reset", "directed"})) begin
+                            "core_reset", "ring_reset", "directed", "shift"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
