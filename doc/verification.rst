@@ -64,6 +64,24 @@ Runs
      - the cases of the design review and of the protocol models'
        counterexamples
      - top
+   * - shift
+     - shift mode through every column: a stream of ring flits loaded at
+       ``ring_in`` and unloaded at ``ring_out`` on ``shift_clk_out``, then a
+       read or write of every station, each answered on its column's shift
+       phase, and the number of ``shift_clk_out`` pulses in the burst
+     - top, RTL only
+
+The RTL has no scan path, since the chains are stitched by the flow. In
+shift mode it still clocks every ring station and every partition's core
+domain from the column's shift phase, so the shift run loads and unloads the
+ring as the chain through the columns. The phases pulse in the order 2, 3,
+0, 1, so a flit crosses the ring in exactly three shift cycles, and a
+register access to a partition needs the column's ``clk`` multiplexer on its
+shift clock. The run is listed as an extra bench of the top's sign-off
+configuration, because the bench takes at most twelve runs and because on the
+final netlist the top's registers shift scan data in shift mode, where the
+run expects the ring. It counts for the mutant and coverage checks, but not
+in the gate-level runs or at a release.
 
 Every array of a job gets a 256 MB region of its own at a random place in
 the 40-bit address space, so every address bit takes both values.
@@ -110,20 +128,14 @@ in any of them. Two top-level survivors are equivalent:
   bounded formal check reached only five cycles and proves nothing.
 
 The sign-off mutant run on t21 left three top-level survivors: the two
-above and the one below. One top-level survivor of the sign-off runs on
-t15 to t21 has no bench test, and stands here as a miss of the bench:
-
-* ``spgemm_clock_mux`` of ``u_part3``, the shift clock input stuck at 0. No
-  bench run can catch it. The bench sees only the engine's ports, and in the
-  RTL no port shows a partition's clock, since the scan outputs are tied
-  low. A functional check in shift mode is no way round this. The interface
-  specification defines only the scan path there, which the RTL does not
-  have, and on the final netlist, which runs the same bench, every scan flop
-  follows its scan input while ``scan_en`` is high. The same fault in the
-  routed netlist (the multiplexer cell's shift clock input tied low) fails
-  the scan shift check on the top, with 4 of 16 chains wrong
-  (``check-scan-cases``, case ``top_clock``, run t17). The RTL mutant
-  itself was not run through the scan check.
+above and ``spgemm_clock_mux`` of ``u_part3`` with its shift clock input
+stuck at 0. The bench then saw only the engine's ports in functional mode,
+and in the RTL no port shows a partition's clock, since the scan outputs are
+tied low. The shift run now catches it, because the register accesses to
+``u_part3`` get no answer in shift mode. The same fault in the routed netlist
+(the multiplexer cell's shift clock input tied low) also fails the scan shift
+check on the top, with 4 of 16 chains wrong (``check-scan-cases``, case
+``top_clock``, run t17).
 
 Survivors of earlier runs that were not equivalent each got a test: an AR
 slice entry bit stuck at 1 (arrays at random places in the address space),
@@ -179,10 +191,35 @@ a broken copy of its input (``make check-scan-cases``,
        in the ``func`` and ``capture`` constraints claim; logic values under
        case analysis decide where the data stops
      - passes on the routed top of run t21; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
+   * - ``check-scan-partition-delays``, ``check-scan-top-delays``
+     - the shift checks above with the cell and wire delays of the routed
+       databases (SDF from their parasitics), at the fast corner with the
+       shortest delays and at the slow corner with the longest; the clock
+       checks of the top allow 0.5 ns of error at the partition pins
+     - the partition passes at both corners; the top passes at the fast
+       corner; at the slow corner all 16 chains shift every bit in order,
+       but the comparison of the partition clock pins fails (see below);
+       fails on a partition whose flop has a clock wire 3 ns late
+       (``check-scan-delay-cases``)
 
 The capture test proves the sequence of the mode switch and capture, not
 the capture logic itself: both copies share the netlist, and the equivalence
 proofs cover its logic. It runs without delays, and ``ring_clk`` stays low.
 608 bits read unknown in both copies (runs t17 and t21), because the memory model leaves its
 read register unknown after a cycle without chip enable; they are compared
-as unknown. None of these checks has run with clock-tree delays yet.
+as unknown. Only the two delay checks run with clock-tree delays. They judge
+the shifted bits, and list the failed timing checks of the cell models
+without letting them change a register, because the scan flop's model checks
+its data pin even while ``scan_en`` selects the scan input. At the fast
+corner the top lists 5,875 such failures on 156 flops, every one in a
+partition's ring station, where the data pin takes a bit from the other
+clock tree. At the fast corner the shift phase reaches the ``ring_clk`` pin
+of ``u_part3`` about 70 ps before its ``clk`` pin, while the partition's shift
+constraints time these data pins with both pins aligned and give extra hold
+margin only to the scan inputs of the ring registers. The scan inputs of the
+listed flops come from flops of their own tree. At the slow corner the top's comparison
+of the clock pins, made 0.6 ns after each falling edge of ``clk``, falls
+between the ``ring_clk`` and ``clk`` edges of ``u_part0`` and ``u_part4``
+and reports 12,912 clock errors, while every chain shifts correctly. That
+comparison needs the edge times rather than the levels, and the check is
+listed as pending.

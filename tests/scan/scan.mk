@@ -1,5 +1,6 @@
 # SCAN SHIFT AND RESET CHECKS
-.PHONY: check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases
+.PHONY: check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases \
+	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_PARTITION_NETLIST ?= $(P)/final/final.v
@@ -29,17 +30,23 @@ scan_prepare = rm -rf $(1) && mkdir -p $(1) && \
 # $(call scan_verdict,DIR,LOG)
 scan_verdict = grep '^SCAN' $(2) | tail -1 | tee $(1)/verdict && grep -q '^SCAN PASS' $(1)/verdict
 
-# $(call scan_partition_run,NETLIST,DIR)
+# $(call scan_simulate,FILE LIST,TOP,LOG,CORNER,SCOPE=SDF...): without delays
+# where no corner is given
+scan_simulate = $(if $(4),$(call simulate_netlist_delays,$(1),$(2),1,$(3),$(4),$(5)),$(call simulate_netlist,$(1),$(2),1,$(3)))
+
+# $(call scan_partition_run,NETLIST,DIR[,CORNER,SDF])
 scan_partition_run = $(call scan_prepare,$(2),spgemm_partition,4,^u_(core|ring)_reset\.stage,$(1),tests/scan/scan_partition_tb.sv) && \
-	{ $(call simulate_netlist,$(2)/files.f,scan_partition_tb,1,$(2)/scan.log); } && $(call scan_verdict,$(2),$(2)/scan.log)
+	{ $(call scan_simulate,$(2)/files.f,scan_partition_tb,$(2)/scan.log,$(3),$(addprefix scan_partition_tb.dut=,$(4))); } && \
+	$(call scan_verdict,$(2),$(2)/scan.log)
 
 check-scan-partition:
 	@$(call scan_partition_run,$(SCAN_PARTITION_NETLIST),$(SCAN_PARTITION_DIR))
 
-# $(call scan_top_run,TOP NETLIST,PARTITION NETLIST,DIR): the eight partitions
-# are instances of the one partition netlist.
+# $(call scan_top_run,TOP NETLIST,PARTITION NETLIST,DIR[,CORNER,TOP SDF,PARTITION SDF]): the eight
+# partitions are instances of the one partition netlist.
 scan_top_run = $(call scan_prepare,$(3),spgemm_top,16,^u_(ring_)?reset_sync\.stage,$(1) $(2),tests/scan/scan_top_tb.sv) && \
-	{ $(call simulate_netlist,$(3)/files.f,scan_top_tb,1,$(3)/scan.log); } && $(call scan_verdict,$(3),$(3)/scan.log)
+	$(if $(4),echo +clock_skew_ns=$(SCAN_DELAY_CLOCK_SKEW) >> $(3)/files.f &&) { $(call scan_simulate,$(3)/files.f,scan_top_tb,$(3)/scan.log,$(4),$(if $(4),scan_top_tb.dut=$(strip $(5)) \
+	$(foreach n,0 1 2 3 4 5 6 7,scan_top_tb.dut.u_part$(n)=$(strip $(6))))); } && $(call scan_verdict,$(3),$(3)/scan.log)
 
 check-scan-top:
 	@$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_TOP_DIR))
@@ -56,6 +63,58 @@ scan_capture_run = $(call scan_prepare,$(3),spgemm_top,16,^u_(ring_)?reset_sync\
 
 check-scan-capture:
 	@$(call scan_capture_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_CAPTURE_DIR))
+
+# SCAN SHIFT WITH DELAYS
+# The same shifts with the cell and wire delays of the routed databases, at
+# the fast corner for the hold races of the phase steps and at the slow one.
+# The shifted bits are judged, not the timing checks of the cell models: the
+# scan flop's model checks its functional data pin even while scan_en is high,
+# where that pin is not selected.
+SCAN_DELAY_CORNERS ?= fast slow
+
+# The phases may arrive at the partition pins up to half the margin of the
+# phase spacing (2.0 to 3.0 ns) away from their places.
+SCAN_DELAY_CLOCK_SKEW := 0.5
+SCAN_DELAY_DIR := $(SCAN_DIR)/delays
+SCAN_PARTITION_DB ?= $(P)/final/final.odb
+SCAN_PARTITION_SPEF ?= $(P)/final/final.spef
+SCAN_TOP_DB ?= $(T)/final/final.odb
+SCAN_TOP_SPEF ?= $(T)/final/final.spef
+
+# $(call scan_sdf,BLOCK,DATABASE,PARASITICS,LIBRARIES,SDF[,PARTITION LEF])
+scan_sdf = mkdir -p $(dir $(5)) && for file in $(2) $(3) $(6); do \
+	test -s $$file || { echo "SCAN FAIL $(1): $$file is missing"; exit 1; }; done && \
+	FLOW_BLOCK=$(1) FLOW_LIBS='$(strip $(4))' FLOW_RESULTS=$(dir $(5)) FLOW_DB=$(2) FLOW_SPEF=$(3) FLOW_SDF=$(strip $(5)) \
+	$(if $(6),FLOW_PARTITION_LEF=$(strip $(6)) FLOW_PARTITION_CELL=$(PARTITION)) $(call layout,flow/check/sdf.tcl,$(strip $(5)).log)
+
+# $(call scan_partition_sdf,CORNER)
+scan_partition_sdf = $(call scan_sdf,$(PARTITION),$(SCAN_PARTITION_DB),$(SCAN_PARTITION_SPEF),$(CELL_LIBS_$(1)) $(MACRO_LIBS),\
+	$(SCAN_DELAY_DIR)/$(PARTITION)_$(1).sdf)
+
+check-scan-partition-delays:
+	@$(foreach corner,$(SCAN_DELAY_CORNERS),$(call scan_partition_sdf,$(corner)) && \
+	$(call scan_partition_run,$(SCAN_PARTITION_NETLIST),$(SCAN_DELAY_DIR)/partition_$(corner),$(corner),\
+	$(SCAN_DELAY_DIR)/$(PARTITION)_$(corner).sdf) &&) true
+
+check-scan-top-delays:
+	@$(foreach corner,$(SCAN_DELAY_CORNERS),$(call scan_partition_sdf,$(corner)) && \
+	$(call scan_sdf,$(TOP),$(SCAN_TOP_DB),$(SCAN_TOP_SPEF),$(CELL_LIBS_$(corner)) $(VIEWS)/$(PARTITION)_$(corner).lib,\
+	$(SCAN_DELAY_DIR)/$(TOP)_$(corner).sdf,$(VIEWS)/$(PARTITION).lef) && \
+	$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_DELAY_DIR)/top_$(corner),$(corner),\
+	$(SCAN_DELAY_DIR)/$(TOP)_$(corner).sdf,$(SCAN_DELAY_DIR)/$(PARTITION)_$(corner).sdf) &&) true
+
+# A flop whose clock wire is 3 ns late takes the new bit of the flop before it
+# on the chain, so the shift with delays must fail on it.
+SCAN_DELAY_CASE_FLOP := *u_acc.cache_col\[7\]*
+
+check-scan-delay-cases:
+	@mkdir -p $(SCAN_CASES)
+	@$(call scan_partition_sdf,fast)
+	@tclsh tests/cases/late_clock.tcl $(SCAN_DELAY_DIR)/$(PARTITION)_fast.sdf $(SCAN_CASES)/late_clock.sdf \
+	'$(SCAN_DELAY_CASE_FLOP)' 3000 > $(SCAN_CASES)/late_clock.fault
+	@$(call scan_expect_fail,late_clock,$(call scan_partition_run,$(SCAN_PARTITION_NETLIST),$(SCAN_CASES)/late_clock,fast,\
+	$(SCAN_CASES)/late_clock.sdf))
+	@echo "SCAN DELAY CASES PASS: a flop with a late clock failed" | tee $(SCAN_CASES)/delay_verdict
 
 # BROKEN NETLISTS
 # Each copy carries one fault, and its check must end in a SCAN FAIL verdict:

@@ -94,6 +94,10 @@ module scan_top_tb;
   realtime rise_time [4];
   int      pulses [4];
   int      bursts = 0;
+  real     clock_skew = 0.0;   // allowed error of clock edges, with delays
+
+  initial
+    void'($value$plusargs("clock_skew_ns=%f", clock_skew));
 
   function automatic void clock_error(string message);
     if (clock_errors < REPORTED) begin
@@ -107,7 +111,7 @@ module scan_top_tb;
   for (genvar n = 0; n < 4; n++) begin : g_phase
     always @(posedge phase[n]) begin
       if (checking) begin
-        if (last_phase < 0 || $realtime - last_rise > 2.5) begin
+        if (last_phase < 0 || $realtime - last_rise > 2.5 + clock_skew) begin
           if (last_phase >= 0 && last_phase != 1) begin
             clock_error($sformatf("burst ended on phase %0d", last_phase));
           end
@@ -117,7 +121,7 @@ module scan_top_tb;
           bursts++;
         end else if (n != (last_phase + 1) % 4) begin
           clock_error($sformatf("phase %0d rose after phase %0d", n, last_phase));
-        end else if ($realtime - last_rise != 2.5) begin
+        end else if ($realtime - last_rise < 2.5 - clock_skew || $realtime - last_rise > 2.5 + clock_skew) begin
           clock_error($sformatf("phase %0d rose %0.3f ns after phase %0d", n, $realtime - last_rise, last_phase));
         end
         pulses[n]++;
@@ -128,16 +132,18 @@ module scan_top_tb;
     end
 
     always @(negedge phase[n]) begin
-      if (checking && $realtime - rise_time[n] != 5.0) begin
+      if (checking && ($realtime - rise_time[n] < 5.0 - clock_skew || $realtime - rise_time[n] > 5.0 + clock_skew)) begin
         clock_error($sformatf("phase %0d high for %0.3f ns", n, $realtime - rise_time[n]));
       end
     end
   end
 
   // Every clock pin of a column, and shift_clk_out, follow the column's phase.
+  // With delays the pins are compared only late after a falling edge, when
+  // every pin has followed the rising edge before it.
   always @(clk) begin
-    #0.1;
-    if (checking) begin
+    #(0.1 + clock_skew);
+    if (checking && (clock_skew == 0.0 || !clk)) begin
       for (int part = 0; part < 8; part++) begin
         if (part_clk[part] !== phase[part % 4] || part_ring_clk[part] !== phase[part % 4]) begin
           clock_error($sformatf("u_part%0d clocks %b %b against phase %0d at %b", part, part_clk[part],
