@@ -37,6 +37,26 @@ foreach layer {M1 M2 M3 M4} {
 }
 odb::dbObstruction_create $block [$tech findLayer M5] [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - $pin_depth}]
 odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] [expr {[$die yMin] + [$die dy] / 3}] [$die xMax] [$die yMax]
+
+# The M5 straps run out to the die edge, and their ends would stand in the
+# view as supply pins that no wire of the top reaches. The top's grid
+# analysis then chains such shapes to each other along the edge with wires
+# that do not exist, and read 2.2 % of drop on the partition's VDD there.
+# The supply pins stay on M6, and each strap end is closed over the pin
+# depth instead.
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+          set bottom [expr {min([$box yMin], [$die yMax] - $pin_depth)}]
+          odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] $bottom [$box xMax] [$box yMax]
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
 write_abstract_lef $results/$design.lef
 
 # TIMING VIEW

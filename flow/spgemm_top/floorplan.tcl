@@ -176,8 +176,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 # side by side, the VSS straps met no VSS strap on M5, and the spine's cells
 # found ground only through their rails (11 V of static drop).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.348 -pitch 10.8 -offset 2.788
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+# The current spreads from each bump through M8 and M9, which took two thirds
+# of the drop at the die corners farthest from a bump of the rail. They carry
+# no signals, so their straps stand at the wide-metal spacing of 1.0 um, and
+# each rail covers 31 % of both layers.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Each rail via to an M5 strap leaves a pad on M4. Kept on the M4 tracks, a
 # pad closes one track rather than two, and every M5 strap is a column that
