@@ -18,14 +18,15 @@ $(T)/cts/cts.odb: $(T)/cts/inputs.sha
 # Hold in shift mode is repaired in a session of its own, with the shift
 # constraints alone.
 $(T)/shift/inputs.sha: $(T)/cts/cts.odb FORCE
-	$(call stamp,$(T)/cts/cts.def $(PARTITION_VIEWS) flow/$(TOP)/shift.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+	$(call stamp,$(T)/cts/cts.def $(PARTITION_VIEWS) flow/$(TOP)/shift.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS) $(CTS_OPTIONS_$(TOP)))
 
 $(T)/shift/shift.odb: $(T)/shift/inputs.sha
 	$(top_layout_env) FLOW_SDC=constraints/$(TOP).shift.sdc FLOW_RESULTS=$(@D) FLOW_CTS=$(T)/cts/cts.odb \
+	FLOW_CTS_OPTIONS='$(CTS_OPTIONS_$(TOP))' \
 	$(call layout,flow/$(TOP)/shift.tcl,$(@D)/shift.log)
 
 $(T)/groute/inputs.sha: $(T)/shift/shift.odb FORCE
-	$(call stamp,$(T)/shift/shift.def $(PARTITION_VIEWS) flow/$(TOP)/route.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+	$(call stamp,$(T)/shift/shift.def $(PARTITION_VIEWS) flow/$(TOP)/route.tcl flow/$(TOP)/balance.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
 
 $(T)/groute/groute.odb: $(T)/groute/inputs.sha
 	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_CTS=$(T)/shift/shift.odb \
@@ -35,7 +36,7 @@ $(T)/groute/groute.odb: $(T)/groute/inputs.sha
 # The script stops unless the global route is free of overflow and nearly
 # meets timing.
 $(T)/route/inputs.sha: $(T)/groute/groute.odb FORCE
-	$(call stamp,$(T)/groute/groute.def $(T)/groute/groute.guide flow/$(TOP)/droute.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+	$(call stamp,$(T)/groute/groute.def $(T)/groute/groute.guide flow/$(TOP)/droute.tcl flow/$(TOP)/balance_routed.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
 
 $(T)/route/route.odb: $(T)/route/inputs.sha
 	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_GROUTE=$(T)/groute/groute.odb FLOW_GUIDES=$(T)/groute/groute.guide \
@@ -77,3 +78,26 @@ groute-top: $(T)/groute/groute.odb
 route-top: $(T)/route/route.odb
 eco-top: $(T)/eco/eco.odb
 final-top: $(T)/final/final.def $(T)/final/final.gds
+
+# CLOCK ARRIVALS BY GROUP
+# The top's registers by group, each column's link registers against the
+# partitions' registers behind their pins, and the lockup latches, on one
+# stage's database (CLOCK_STAGE), in both modes at the typical and slow
+# corners.
+CLOCK_STAGE ?= cts
+CLOCK_CORNERS := typical slow
+CLOCK_GROUP_LOGS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(T)/$(CLOCK_STAGE)/clock_groups_$(mode)_$(corner).log))
+
+# $(call clock_groups_run,CORNER,MODE)
+clock_groups_run = FLOW_LIBS='$(CELL_LIBS_$(1)) $(VIEWS)/$(PARTITION)_$(1).lib' FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef \
+	FLOW_RESULTS=$(T)/$(CLOCK_STAGE) FLOW_BLOCK=$(TOP) FLOW_DB=$(T)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb \
+	FLOW_GUIDES='$(wildcard $(T)/$(CLOCK_STAGE)/$(CLOCK_STAGE).guide)' FLOW_SPEF='$(wildcard $(T)/$(CLOCK_STAGE)/$(CLOCK_STAGE).spef)' \
+	FLOW_SDC=constraints/$(TOP).$(2).sdc \
+	FLOW_CORNER=$(1) FLOW_MODE=$(2) $(call layout,flow/check/clock_groups.tcl,$(T)/$(CLOCK_STAGE)/clock_groups_$(2)_$(1).log)
+
+.PHONY: clock-groups-top
+$(CLOCK_GROUP_LOGS): FORCE
+	@$(call clock_groups_run,$(lastword $(subst _, ,$(basename $(@F)))),$(word 3,$(subst _, ,$(basename $(@F)))))
+
+clock-groups-top: $(CLOCK_GROUP_LOGS)
+	@grep -h '^CLOCK GROUPS' $^

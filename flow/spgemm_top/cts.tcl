@@ -18,6 +18,55 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L {*}$::env(FLOW_CTS_OPTIONS)
 # only once the tree is built.
 propagate_clocks
 
+# LOCKUP LATCHES ON THE PARTITION CLOCKS
+# The exit latches hang on the partitions' clock nets, which the tree
+# reaches early by the partition's insertion delay, and the tree builder
+# left them about 45 ps ahead of the top's other registers. Each is
+# delayed by buffers in front of its clock pin to within 5 ps of the
+# registers' mean arrival at the slow corner.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[$block findInst [get_full_name [get_property $pin instance]]] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+proc clock_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads {*}[clock_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+set delayed 0
+foreach mux [$block getInsts] {
+  if {![string match u_clk_mux_part*.u_mux [$mux getName]]} {
+    continue
+  }
+  foreach term [clock_loads [[$mux findITerm Y] getNet]] {
+    if {![string match DLL* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [[$term getInst] getName]/CLK]
+    for {set step 0} {$step < 8 && [get_property $pin arrival_max_rise] < $target - 5} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name lockup_delay -net_name lockup_delay
+      estimate_parasitics -placement
+      incr delayed
+    }
+  }
+}
+puts [format "LOCKUP DELAY %d buffers, registers' mean arrival %.1f ps" $delayed $target]
+
 # CHAIN ORDER
 # The top's chains follow the tree's leaves: 3,402 hold buffers at this stage
 # on run t22 against 8,530 on run t21.

@@ -16,5 +16,8 @@ estimate_parasitics -global_routing
 # paths are for an ECO on the routed database.
 route_in_detail 62.5
 
+# CLOCK BALANCE ON EXTRACTED WIRES
+source flow/spgemm_top/balance_routed.tcl
+
 write_db $results/route.odb
 write_def $results/route.def

@@ -14,10 +14,22 @@ set_wire_rc -clock -layer M5
 # the crowded spine, and hold failed by 200 ps at global route (run t5).
 set_routing_layers -signal $signal_layers -clock M4-M7
 
+# The clock nets are held to M6 and M7, where a wire has about 12 ohm/um
+# against 20 on M4, and are routed ahead of the signals. On M4 to M7 the
+# trunks in the link strips zigzagged between layers through the crowded
+# spine, and the global routes spread the registers' clock arrivals by
+# 130 ps, where the tree had been built to 65 ps.
+set clock_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+set_net_routing -layers M6-M7 [get_nets $clock_nets]
+puts "CLOCK NETS [llength $clock_nets] on M6 and M7"
+
 # GLOBAL ROUTE
 clear_overflow
 global_route -allow_congestion -congestion_report_file $results/congestion.rpt -verbose
 puts "OVERFLOW first route: [overflow] gcell edges"
+
+# CLOCK BALANCE ON THE GLOBAL ROUTES
+source flow/spgemm_top/balance.tcl
 
 # REPAIR
 estimate_parasitics -global_routing

@@ -11,6 +11,45 @@ propagate_clocks
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# SHIFT CLOCK TREES
+# Each shift clock runs from its clock gate to the column multiplexers, and
+# phase 0 also to the top's own. The nets are built as trees here, where the
+# multiplexers pass the shift clocks, so that the tree builder balances each
+# phase's registers and partition pins behind the multiplexers, with the
+# functional trees below them. Buffers that repair put on these nets as data
+# are taken off first. The forwarded clock on shift_clk_out has no sinks of
+# its own and stops the tree builder, so it is read again afterwards. The
+# functional trees are held while the shift trees are built: left free, the
+# tree builder also resized them and moved the top's registers 150 ps ahead
+# of the partitions' pins.
+set block [ord::get_db_block]
+set shift_nets {}
+set shift_buffers {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" u_shift_gate*.*] {
+  set frontier [list [[$block findInst [get_full_name $gate]] findITerm GCLK]]
+  lappend shift_nets [[[lindex $frontier 0] getNet] getName]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier driver]
+    foreach load [[$driver getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend shift_buffers [$inst getName]
+        lappend frontier [$inst findITerm Y]
+      }
+    }
+  }
+}
+if {[llength $shift_buffers]} {
+  remove_buffers {*}$shift_buffers
+}
+set functional_tree [get_cells {clkbuf_* lockup_delay* u_clk_mux_* u_ring_mux_*}]
+set_dont_touch $functional_tree
+delete_generated_clock [get_clocks shift_clk_out]
+clock_tree_synthesis -clk_nets $shift_nets {*}$::env(FLOW_CTS_OPTIONS)
+unset_dont_touch $functional_tree
+propagate_clocks
+puts "SHIFT CLOCK TREES [llength $shift_nets] nets, [llength $shift_buffers] repair buffers taken off"
+
 # HOLD
 # In shift mode the ring registers and the scan ports meet the top's chains
 # on one shift clock, from trees of their own, and missed hold by up to
