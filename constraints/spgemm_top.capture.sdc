@@ -59,17 +59,19 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
 # SCAN INTO AND OUT OF THE PARTITIONS
 # Once the chains are stitched, a lockup latch stands at each end of every
 # partition chain, and every latch is on clk. With scan_en low every scan
-# flop takes its functional input, so the paths from the lockup latches
-# into the partitions' scan inputs, and from their scan outputs into the
-# exit latches, carry nothing that a register keeps: within clk they are
-# false. The scan inertness check (make check-scan-inert) proves this on
-# the routed netlists of both levels. Chain 3 of every partition ends on its
+# flop takes its functional input, so the paths from the entry latches into
+# the partitions' scan inputs, and from their scan outputs into the exit
+# latches, carry nothing that a register keeps: within clk they are false.
+# The scan inertness check (make check-scan-inert) proves this on the
+# routed netlists of both levels. Chain 3 of every partition ends on its
 # ring_clk registers, so the path into its exit latch crosses from ring_clk
 # to clk: it is bounded to one core period, like the ring station's
 # crossings, and has no hold check. Shift mode times all of these paths.
+# The paths are named by their ends rather than through the partitions'
+# pins: in a long session the timer found no path through those pins once
+# other exceptions had been searched, and so did sign-off's audit of them.
 if {[llength [get_cells -quiet {scan_entry_* scan_exit_*}]]} {
-  set scan_pins [get_pins {u_part*/scan_in[*] u_part*/scan_out[*]}]
-  set_false_path -from [get_clocks clk] -through $scan_pins -to [get_clocks clk]
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks ring_clk] -through $scan_pins -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -to [get_pins {u_part*/scan_in[*] scan_exit_*/D}]
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins scan_exit_*/D]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_pins scan_exit_*/D]
 }
