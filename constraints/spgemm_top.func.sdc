@@ -66,11 +66,15 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
 # ring_clk registers, so the path into its exit latch crosses from ring_clk
 # to clk: it is bounded to one core period, like the ring station's
 # crossings, and has no hold check. Shift mode times all of these paths.
-# The paths are named by their ends rather than through the partitions'
+# The paths are named by the latches rather than through the partitions'
 # pins: in a long session the timer found no path through those pins once
 # other exceptions had been searched, and so did sign-off's audit of them.
+# The entry latches drive nothing but the partitions' scan inputs, and the
+# exit latches' data pins are driven by nothing but the scan outputs. In
+# the flat engine the partitions' pins are hierarchical and end no path.
 if {[llength [get_cells -quiet {scan_entry_* scan_exit_*}]]} {
-  set_false_path -from [get_clocks clk] -to [get_pins {u_part*/scan_in[*] scan_exit_*/D}]
+  set_false_path -from [get_cells scan_entry_*] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -to [get_pins scan_exit_*/D]
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins scan_exit_*/D]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_pins scan_exit_*/D]
 }
