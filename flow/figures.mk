@@ -165,3 +165,14 @@ report-hold-classes:
 	FLOW_RESULTS=$(HOLD_CLASSES_DIR) FLOW_BLOCK=$(TOP) FLOW_DB=$(HOLD_CLASSES_DB) \
 	$(call layout,flow/check/hold_classes.tcl,$(HOLD_CLASSES_DIR)/hold_classes.log)
 	@grep -h -E '^(HOLD_CLASS|FAIL)' $(HOLD_CLASSES_DIR)/hold_classes.log
+
+# SIGN-OFF FEED POINTS
+# signoff/spgemm_top.bumps.toml gives sign-off's IR check the bumps of the
+# own check. It is made from the routed top and committed.
+.PHONY: bumps-top
+
+bumps-top:
+	FLOW_DEF=$(FIGURES_TOP_DB:.odb=.def) FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef \
+	FLOW_BUMP_PITCH=$(IR_BUMP_PITCH) FLOW_BUMP_SIZE=$(IR_BUMP_SIZE) FLOW_OUT=signoff/$(TOP).bumps.toml \
+	openroad -no_splash -no_init -exit flow/check/bumps.tcl > $(T)/bumps.log 2>&1 || { tail -20 $(T)/bumps.log; exit 1; }
+	@grep -h '^BUMPS' $(T)/bumps.log

@@ -1,4 +1,4 @@
-include = "signoff/spgemm_top.limits.toml"
+include = ["signoff/spgemm_top.limits.toml", "signoff/spgemm_top.bumps.toml"]
 design = "designs/spgemm_top.json"
 
 [vars]
