@@ -31,8 +31,12 @@ set paths [find_timing_paths -path_delay max -to $flop_pins -group_path_count 5 
 if {[llength $paths] == 0} {
   stop "no constrained path to a flip-flop in mode $mode"
 }
-set worst [lindex $paths 0]
+set worst [lsort -real -index 0 [lmap path $paths {list [$path slack] $path}]]
 puts [format "SETUP_FLOPS %s slow wns %.1f ps at %s" $mode \
-  [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
-report_checks -path_delay max -to $flop_pins -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $results/setup_flops_$mode.rpt
+  [sta::time_sta_ui [lindex $worst 0 0]] [get_full_name [[lindex $worst 0 1] pin]]]
+
+# The five worst ends, one path each, over every path group.
+file delete -force $results/setup_flops_$mode.rpt
+foreach item [lrange $worst 0 4] {
+  report_checks -path_delay max -to [[lindex $item 1] pin] -fields {slew cap fanout} -digits 1 >> $results/setup_flops_$mode.rpt
+}
