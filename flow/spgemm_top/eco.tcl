@@ -38,17 +38,35 @@ check_antennas -report_file $results/antenna.rpt
 
 source flow/lib/parasitics.tcl
 source flow/lib/route.tcl
-# Up to three rounds of repair, each judged on a fresh extraction.
+# Slew and load against their limits, as a share of the limit, with the
+# case analysis taken off, because sign-off reads the scan enable's slew
+# (run t23: nine scan enable pins 0.6 ps over the 0.32 ns limit at SS).
+proc limit_share {} {
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(FLOW_CASE_PORTS)]
+  }
+  set_mode func
+  set share [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+  propagate_clocks
+  return $share
+}
+
+# Up to three rounds of repair, each judged on a fresh extraction. Slew and
+# load keep 5% of their limits, which covers the timers' difference.
 for {set round 1} {1} {incr round} {
   extract_as_signoff $results/eco_$round.def $results/eco_$round.spef
   report_figures eco_signoff_$round
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {($setup_slack > -0.05 && $hold_slack >= $hold_margin) || $round > 3} {
+  set limits [limit_share]
+  puts [format "ECO round %d on sign-off's extraction: setup %.1f ps, hold %.1f ps, slew and load %.1f%% of their limits to spare" \
+    $round $setup_slack $hold_slack [expr {100.0 * $limits}]]
+  if {($setup_slack > -0.05 && $hold_slack >= $hold_margin && $limits >= 0.05) || $round > 3} {
     break
   }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10 {*}$::env(FLOW_REPAIR_DESIGN_OPTIONS)
+  repair_case_nets
   if {$setup_slack <= -0.05} {
     repair_timing -setup
   }
