@@ -121,7 +121,7 @@ it passes.
        2.0% at 1 x), with a dense M8 and M9 mesh and each bump modelled over
        its area.
      - sign-off IR of the top with the bump map
-     - open: the sign-off IR check of the top passes (runs t16, t17 and t21), but the records do not show it fed from the bump map. Fed from the bump map at 1.25 x power, VDD drops 2.715% at the top, over its 2.5% share, and 2.997% with the partition. VSS drops 1.95%, and the two rails drop 0.67% and 0.57% in shift (make check-ir, run t21). That check takes each bump pad as a 25 um square, and with 1 um pads the top alone drops 4.41%
+     - open: from run t23 the sign-off IR check of the top is fed from the bump map (``signoff/spgemm_top.bumps.toml``), and its figure on t23 had not been read when this was written. Our own check at 1.25 x power reads 1.480% of VDD drop at the top and 1.762% with the partition, 1.336% and 1.682% of VSS, and 0.546% and 0.521% in shift (make check-ir, run t23), with 25 um bump pads; with 1 um pads the top reads 2.364%
    * - 12
      - About 1,100 wires cross the spine beside the hub against about 450 free
        tracks, so the crossbar cannot stay in the spine.
@@ -185,7 +185,7 @@ it passes.
      - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
        ``scan_in`` and ``scan_out`` are constrained against it.
      - shift-mode timing sign-off of the top
-     - open: in the whole sign-off of run t21 every shift-mode timing item of the top passes at SS, TT and FF (hold +3.9 ps at FF), the scan input that run t18 missed among them; the slack check failed only on its pending row, which the run read as it started, and no whole run has been made with the present pending list
+     - open: every shift-mode timing item of the top passed at SS, TT and FF in the whole sign-off of run t21 (hold +3.9 ps at FF), and in sign-off's slack check of run t23 every session met but shift at SS, where hold is 4.2 ps short at the ring input ``ring_in_data[23]``, which the ECO does not yet repair in shift mode; no whole run has been made since t21
    * - S-1
      - The job's semiring was written to a top register only, and nothing
        carried it to the partitions, so every lane ran plus-times.

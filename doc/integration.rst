@@ -69,18 +69,19 @@ Clocks
      - 800 MHz
      - the core clock in every mode, driven by the tester in shift and
        capture
-     - mean arrival 622.3 ps after the pin at the top's registers (run t18),
-       the partitions' registers within -24.3 to +31.1 ps of it (run t21)
+     - mean arrival 750.8 ps after the pin at the top's registers at SS, 27.1
+       ps of skew among them, the partitions' registers within -10.0 to
+       +14.5 ps of it (run t23)
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to ``clk``, with no phase relation assumed
-     - mean arrival 607.7 ps at the top's registers (run t18), the
-       partitions' within +17.2 to +33.6 ps of it (run t21)
+     - mean arrival 749.1 ps at the top's registers at SS (run t23), the
+       partitions' within +6.7 to +31.5 ps of the top's ``clk`` mean (run t23)
    * - ``shift_clk_out``
      - 100 MHz, output
      - a route to the tester, which times the scan ports against it
-     - the four phases reach the flops 2.17 to 2.82 ns apart at SS and 2.31
-       to 2.72 ns apart at FF (run t21)
+     - the four phases reach the flops 2.18 to 2.87 ns apart at SS and 2.34
+       to 2.67 ns apart at FF (run t23)
 
 Timing allows 40 ps of setup and 8 ps of hold uncertainty on every clock.
 The engine divides ``clk`` by eight for shift, so ``clk`` must run at 800 MHz
@@ -264,16 +265,17 @@ signed off at the slow corner, 0.63 V.
      - 755 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
      - t21, derived from the power
    * - static IR, functional workload, 1.25 x power
-     - VDD 2.997% (2.715% top, 0.282% partition), VSS 1.95%
-     - t21, ``make check-ir``
+     - VDD 1.762% (1.480% top, 0.282% partition), VSS 1.682% (1.336% top,
+       0.346% partition)
+     - t23, ``make check-ir``
    * - static IR, shift with random fill, 1.25 x power
-     - VDD 0.67%, VSS 0.57%
-     - t21, ``make check-ir``
+     - VDD 0.546%, VSS 0.521%
+     - t23, ``make check-ir``
 
 The IR figures rest on these assumptions:
 
-* Each bump feeds its rail over a square pad of 25 um. With 40 um pads the
-  top's drop is 2.55%, and with 1 um pads 4.41%.
+* Each bump feeds its rail over a square pad of 25 um. The top's VDD drop is
+  2.364% with 1 um pads, 1.775% with 10 um and 1.341% with 40 um (run t23).
 * The partition's activity is that of its last sign-off workload run, scaled
   from the whole bench run to the job, and every pin of the top switches 0.2
   times a cycle.
@@ -282,9 +284,10 @@ The IR figures rest on these assumptions:
   library power, where sign-off's power adds these figures to the library's.
   The SRAM views are typical only, so these figures are estimates.
 
-The top's drop of 2.715% is over its 2.5% share, and the total meets 3% with
-little margin. Sign-off's IR check of the top, against 2.0% at 1 x power,
-passes (run t21).
+The grid above the partitions carries M8 and M9 straps at 5.2 um pitch, and
+the partition's supply pins are on M6 only. Sign-off's IR check of the top
+takes the same bump array (``signoff/spgemm_top.bumps.toml``), against 2.0%
+at 1 x power. Its reading of run t23 had not ended when this was written.
 
 AXI subordinate
 ---------------
@@ -343,8 +346,8 @@ parasitics and constraints into ``build/spgemm_top/final``.
    * - GDS
      - partition; top, merged with the partition's
      - one
-     - partition signed off (run p7), top built from a clean detailed route
-       (run t21) and not signed off
+     - partition signed off (run p8), top built from a clean detailed route
+       (run t23) and not signed off
    * - DEF
      - top and partition
      - one
@@ -352,7 +355,8 @@ parasitics and constraints into ``build/spgemm_top/final``.
    * - LEF abstract
      - partition
      - one
-     - built from the routed partition, none for the top
+     - built from the routed partition, supply pins on M6 only; none for the
+       top
    * - Liberty
      - partition
      - SS, TT and FF, each written in a session of its own, from constraints
@@ -365,7 +369,7 @@ parasitics and constraints into ``build/spgemm_top/final``.
    * - SPEF
      - top and partition
      - one extraction, which serves both corners
-     - built with the flow's extraction, not sign-off's
+     - built with sign-off's extraction (rules, model and cut resistances)
    * - SDC
      - top and partition
      - ``func``, ``capture`` and ``shift``
@@ -378,20 +382,25 @@ above, so each corner's view comes from a session of its own.
 Known limits
 ------------
 
-* The top is not signed off. Its whole sign-off of run t21 passed every item
-  of slack and electrical in every mode and corner, and failed those two
-  checks only on pending rows read as the run started. Six of its 28 timing
-  exceptions match no path in sign-off's reading. No whole run has been made
-  since.
-* The throughput goal is 7.2 merge steps a cycle. The bench measured 7.478,
-  and no whole sign-off run has judged it against that goal.
-* The top's ``clk`` skew over its own registers is 79.5 ps, against the tree's
-  40 ps bound (run t21). Flat timing meets hold with it. The shift clock nets
-  from the divider's gates are buffered by repair, not built as trees.
-* The top's hold buffers are 11.94% of its cell area (run t21). The 8% limit
-  applies to the partition, which has 1.23% (run p7).
+* The top is not signed off. Its last whole sign-off run, t21, failed only
+  on pending rows and on its scan exceptions, which are now named by the
+  lockup latches. Run t23 has had sign-off's slack, electrical, exceptions,
+  clocks and IR checks alone, with the results in the README.
+* The top's ``clk`` skew over its own registers is 27.1 ps at SS and 45.8 ps
+  at TT (run t23): the routed clock balance mixes threshold voltages in the
+  tree, and it balances at SS.
+* In shift mode the top's registers spread 77.3 ps at SS, and each
+  partition's ``ring_clk`` pin is reached 73.3 to 145.7 ps after its ``clk``
+  pin (run t23, ``make clock-groups-top``). The partition's one chain link
+  from its core registers to its ring registers keeps 300 ps of shift hold
+  margin for this.
+* Flat timing reads 2.0 ps of hold short at one AXI input at FF, because in
+  the flat engine the port budgets count from the mean arrival over every
+  register, the partitions' included, where the top counts from its own.
 * The SRAM and register file views have only a typical corner, so every
   timing and power figure that involves them is an estimate, the Liberty
   views of the partition included.
-* The scan checks simulate without delays. Shift and capture timing rest on
-  sign-off's timing of those modes.
+* The scan shift checks run with the routed delays at both corners. At SS the
+  top's check fails its comparison of the partition clock pins, which samples
+  them at a fixed time after each falling ``clk`` edge, while every chain
+  shifts every bit in order. The capture check runs without delays.

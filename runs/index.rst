@@ -5,9 +5,11 @@ One row a run that reached a stage worth recording. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 40 ps setup uncertainty,
 ideal clocks before the tree. Area is the placed standard-cell area without
 macros. An empty cell means the stage did not produce the figure. From p6
-on, a routed partition's figures are the flow's own after extraction, but
-for p6d, p7, t16, t17, t18 and t21, whose figures are the sign-off command's. The sign-off command
-writes its recorded figures to signoff.csv (``signoff run --record``).
+on, a routed level's figures are the flow's own after extraction, but for
+p6d, p7, p8, t16, t17, t18, t21 and t23, whose figures are the sign-off
+command's. From p8 and t22 on, the flow extracts as sign-off does. The
+sign-off command writes its recorded figures to signoff.csv (``signoff run
+--record``).
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +364,43 @@ writes its recorded figures to signoff.csv (``signoff run --record``).
      - 0
      - 14,261
      - `t19 to t21 <t19-signoff-margins.rst>`_
+   * - p8
+     - partition
+     - GDS and views from sign-off's extraction, SIGNOFF PASS
+     - +125.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 4,071
+     - `t22 <t22-extraction-and-chain-order.rst>`_
+   * - t22
+     - top
+     - GDS, chains by tree leaf, ECO on sign-off's extraction
+     - met
+     - 0
+     - +3.6 (shift, FF)
+     - 0
+     - 0
+     - 13,474
+     - `t22 <t22-extraction-and-chain-order.rst>`_
+   * - t23
+     - top
+     - GDS, clock tree and grid, sign-off slack, electrical, exceptions, clocks and IR
+     - met
+     - 0
+     - +2.2 (shift, TT)
+     - 0
+     - 0
+     - 13,619
+     - `t23 <t23-clock-tree-and-grid.rst>`_
+   * - t24
+     - top
+     - ECO of t23 again, with slew and load on sign-off's extraction
+     - met
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,618
+     - `t23 and t24 <t23-clock-tree-and-grid.rst>`_
