@@ -225,9 +225,9 @@ Sign-off's checks on t23
 
 Sign-off ran its slack, electrical, exceptions, clocks and IR checks on
 t23 alone (``--only``). Its timing sessions run one after another and take
-about ten minutes each on this top; the sessions below had ended when the
-record was written, and the audit of the exceptions and the IR check had
-not.
+about ten minutes each on this top. All nine sessions (func, shift and
+capture at SS, TT and FF) had ended when the record was written; the audit
+of the exceptions and the IR check had not.
 
 .. list-table::
    :header-rows: 1

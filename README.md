@@ -31,9 +31,9 @@ sign-off's slack, electrical, exceptions, clocks and IR checks alone.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 29 checks | p8, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | not run whole since t21; on t23 the slack, electrical, exceptions, clocks and IR checks alone had not ended when these figures were taken (below) | t23, sign-off command (`--only`) |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | not run whole since t21; on t23, run alone: IR passes (fed from the bump array), slack and electrical fail only on the two misses listed below, exceptions and clocks had not ended at landing | t23, sign-off command (`--only`) |
 | clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | p8, sign-off command |
-| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner timed (0 ps at lockup latches that borrow); hold +25.6 ps at SS, +13.6 ps at TT and +7.0 ps at FF in func, the same at TT and FF in capture (capture at SS had not ended), +2.6 ps at FF and +2.2 ps at TT in shift, but -4.2 ps at SS in shift at a ring input; slew 0.3206 ns against 0.32 at nine scan enable pins at SS | t23, sign-off slack and electrical checks |
+| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +25.6 ps at SS, +13.6 ps at TT and +7.0 ps at FF in func, the same in capture, +2.6 ps at FF and +2.2 ps at TT in shift, but -4.2 ps at SS in shift at a ring input; slew 0.3206 ns against 0.32 at nine scan enable pins at SS | t23, sign-off slack and electrical checks |
 | setup at the top's flip-flops (lockup latches aside), SS | met | func and capture 36.2 ps at a scan input, 44.9 ps at a functional end (`axi_rvalid`); shift 243.0 ps | t23, sign-off slack check (func), make report-setup-flops (five worst paths in the run record) |
 | throughput, plus-times workload | at least 7.2 merge steps a cycle (90% of one a lane with one lane a partition) | 7.478 | bench run workload |
 | partition cells | 25,000 estimated | 22,274 synthesized | p8, sign-off size check |
