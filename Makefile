@@ -242,14 +242,32 @@ OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-captu
 	check-flat check-flat-clocks check-flat-cases check-stagger check-stagger-cases check-figures-partition check-figures-top \
 	check-figures-cases check-ir check-ir-cases check-scan-inert check-scan-inert-cases
 
+# The partition's sign-off runs beside the top's flow, and the own checks
+# beside the top's sign-off. The IR check takes the activity of the
+# partition's sign-off. Each step records its exit status, and the target
+# fails if any step failed.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+.PHONY: signoff signoff-partition-run signoff-top-run own-checks-run
+
 signoff:
-	@status=0; \
-	$(MAKE) final-partition || status=1; \
-	signoff run signoff/$(PARTITION).toml --out $(BUILD)/signoff/partition || status=1; \
-	$(MAKE) final-top || status=1; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/top || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	-@$(MAKE) -k -j 3 signoff-top-run own-checks-run
+	@for step in partition top own; do \
+	  test -f $(SIGNOFF_STATUS)/$$step || { echo "SIGNOFF STEP $$step did not run"; exit 1; }; \
+	done; \
+	grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+
+signoff-partition-run: final-partition
+	@signoff run signoff/$(PARTITION).toml -j 4 --out $(BUILD)/signoff/partition > $(BUILD)/signoff/partition.log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/partition; tail -3 $(BUILD)/signoff/partition.log
+
+signoff-top-run: signoff-partition-run final-top
+	@signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/top > $(BUILD)/signoff/top.log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/top; tail -3 $(BUILD)/signoff/top.log
+
+own-checks-run: signoff-partition-run final-top
+	@$(MAKE) -k -j 1 $(OWN_CHECKS) > $(BUILD)/signoff/own.log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/own; grep -h "PASS\|FAIL" $(BUILD)/signoff/own.log | tail -40
 
 # PICTURE
 # doc/layout.png is made here from the routed partition and committed for the

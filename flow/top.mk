@@ -1,6 +1,6 @@
 # TOP CLOCK TREE, ROUTE AND GDS
 # Each stage keeps its database and a DEF under $(T)/STAGE.
-.PHONY: cts-top shift-top groute-top route-top eco-top final-top
+.PHONY: cts-top shift-top groute-top route-top eco-top eco-shift-top final-top
 
 TOP_LAYOUT_LIBS = $(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib
 TOP_FLOW := flow/$(TOP)/setup.tcl flow/$(TOP)/corners.tcl $(FLOW_LIBRARY) $(TOP_CONSTRAINTS)
@@ -51,12 +51,21 @@ $(T)/eco/eco.odb: $(T)/eco/inputs.sha
 	$(top_layout_env) FLOW_SHIFT_SDC=constraints/$(TOP).shift.sdc FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/route/route.odb \
 	$(call layout,flow/$(TOP)/eco.tcl,$(@D)/eco.log)
 
+# SHIFT HOLD AT THE PORTS
+# Shift mode again, at the slow corner alone, on sign-off's extraction.
+$(T)/eco_shift/inputs.sha: $(T)/eco/eco.odb FORCE
+	$(call stamp,$(T)/eco/eco.def flow/$(TOP)/eco_shift.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+
+$(T)/eco_shift/eco_shift.odb: $(T)/eco_shift/inputs.sha
+	$(top_layout_env) FLOW_SDC=constraints/$(TOP).shift.sdc FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/eco/eco.odb \
+	$(call layout,flow/$(TOP)/eco_shift.tcl,$(@D)/eco_shift.log)
+
 # FINAL
-$(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
-	$(call stamp,$(T)/eco/eco.def flow/$(TOP)/final.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
+$(T)/final/inputs.sha: $(T)/eco_shift/eco_shift.odb FORCE
+	$(call stamp,$(T)/eco_shift/eco_shift.def flow/$(TOP)/final.tcl $(TOP_FLOW),$(LAYOUT_SETTINGS))
 
 $(T)/final/final.odb: $(T)/final/inputs.sha
-	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/eco/eco.odb \
+	$(top_layout_env) FLOW_RESULTS=$(@D) FLOW_ROUTED=$(T)/eco_shift/eco_shift.odb \
 	$(call layout,flow/$(TOP)/final.tcl,$(@D)/final.log)
 
 # GDS
@@ -70,6 +79,7 @@ $(T)/shift/shift.def: $(T)/shift/shift.odb ;
 $(T)/groute/groute.def $(T)/groute/groute.guide: $(T)/groute/groute.odb ;
 $(T)/route/route.def: $(T)/route/route.odb ;
 $(T)/eco/eco.def: $(T)/eco/eco.odb ;
+$(T)/eco_shift/eco_shift.def: $(T)/eco_shift/eco_shift.odb ;
 $(T)/final/final.def $(T)/final/final.v $(T)/final/final.spef: $(T)/final/final.odb ;
 
 cts-top: $(T)/cts/cts.odb
@@ -77,6 +87,7 @@ shift-top: $(T)/shift/shift.odb
 groute-top: $(T)/groute/groute.odb
 route-top: $(T)/route/route.odb
 eco-top: $(T)/eco/eco.odb
+eco-shift-top: $(T)/eco_shift/eco_shift.odb
 final-top: $(T)/final/final.def $(T)/final/final.gds
 
 # CLOCK ARRIVALS BY GROUP

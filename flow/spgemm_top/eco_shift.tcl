@@ -1,0 +1,76 @@
+source flow/spgemm_top/corners.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/route.tcl
+
+read_db $::env(FLOW_ROUTED)
+read_modes
+define_scene slow -mode func -liberty $::env(FLOW_LIBS)
+propagate_clocks
+source $platform/setRC.tcl
+
+# SHIFT HOLD AT THE DATA PORTS
+# The ECO leaves the ring and AXI inputs out of shift hold repair, because
+# this tool's timer reads them 120 ps or more short where sign-off's reads a
+# few ps: it takes no common path pessimism off a budget that counts from a
+# reference register. Those ends are read here by the open tool's timer at
+# the slow corner, where sign-off read ring_in_data[23] 4.2 ps short on run
+# t23, and each end under the margin gets a delay buffer at its data pin for
+# every 12 ps it lacks, routed in place.
+set hold_margin 2
+set buffer_step 12
+proc port_hold_misses {round} {
+  extract_as_signoff $::results/eco_shift_$round.def $::results/eco_shift_$round.spef
+  set ::env(FLOW_PORT_HOLD_LIBS) $::env(FLOW_LIBS)
+  set ::env(FLOW_PORT_HOLD_SDC) $::env(FLOW_SDC)
+  set ::env(FLOW_PORT_HOLD_PORTS) {axi_* ring_*}
+  set ::env(FLOW_PORT_HOLD_MARGIN) $::hold_margin
+  set ::env(FLOW_PORT_HOLD_OUT) $::results/port_hold_$round.txt
+  exec openroad -no_splash -no_init -threads 1 -exit flow/lib/port_hold.tcl > $::results/port_hold_$round.log 2>@1
+  set misses {}
+  set file [open $::env(FLOW_PORT_HOLD_OUT)]
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line]} {
+      puts "PORT HOLD round $round: [string range $line 2 end]"
+    } elseif {[llength $line] == 3} {
+      lappend misses {*}$line
+    } elseif {$line ne ""} {
+      error "unparsed line in $::env(FLOW_PORT_HOLD_OUT): $line"
+    }
+  }
+  close $file
+  return $misses
+}
+
+for {set round 1} {1} {incr round} {
+  set misses [port_hold_misses $round]
+  if {![llength $misses] || $round > 3} {
+    break
+  }
+  global_route -start_incremental
+  set buffers 0
+  foreach {pin port slack} $misses {
+    for {set step 0} {$step < ceil(($hold_margin - $slack) / double($buffer_step))} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
+      incr buffers
+    }
+    puts [format "PORT HOLD %s from %s: %.2f ps" $pin $port $slack]
+  }
+  detailed_placement
+  clear_overflow
+  global_route -end_incremental
+  if {[overflow] > 0} {
+    error "port hold repair overflows on [overflow] gcell edges"
+  }
+  detailed_route -output_drc $results/eco_shift_drc_$round.rpt -droute_end_iter 64
+  puts "PORT HOLD round $round: $buffers delay buffers"
+}
+if {[llength $misses]} {
+  puts "PORT HOLD [expr {[llength $misses] / 3}] ends still under the margin"
+}
+check_antennas -report_file $results/antenna.rpt
+
+# REPORTS
+report_design_area
+report_figures eco_shift
+write_db $results/eco_shift.odb
+write_def $results/eco_shift.def
