@@ -45,7 +45,7 @@ check-scan-partition:
 # $(call scan_top_run,TOP NETLIST,PARTITION NETLIST,DIR[,CORNER,TOP SDF,PARTITION SDF]): the eight
 # partitions are instances of the one partition netlist.
 scan_top_run = $(call scan_prepare,$(3),spgemm_top,16,^u_(ring_)?reset_sync\.stage,$(1) $(2),tests/scan/scan_top_tb.sv) && \
-	$(if $(4),echo +clock_skew_ns=$(SCAN_DELAY_CLOCK_SKEW) >> $(3)/files.f &&) { $(call scan_simulate,$(3)/files.f,scan_top_tb,$(3)/scan.log,$(4),$(if $(4),scan_top_tb.dut=$(strip $(5)) \
+	$(if $(4),echo +clock_skew_ns=$(SCAN_DELAY_CLOCK_SKEW) +output_skew_ns=$(SCAN_DELAY_OUTPUT_SKEW) >> $(3)/files.f &&) { $(call scan_simulate,$(3)/files.f,scan_top_tb,$(3)/scan.log,$(4),$(if $(4),scan_top_tb.dut=$(strip $(5)) \
 	$(foreach n,0 1 2 3 4 5 6 7,scan_top_tb.dut.u_part$(n)=$(strip $(6))))); } && $(call scan_verdict,$(3),$(3)/scan.log)
 
 check-scan-top:
@@ -75,6 +75,11 @@ SCAN_DELAY_CORNERS ?= fast slow
 # The phases may arrive at the partition pins up to half the margin of the
 # phase spacing (2.0 to 3.0 ns) away from their places.
 SCAN_DELAY_CLOCK_SKEW := 0.5
+
+# shift_clk_out clocks nothing inside, and the port timing of scan_in and
+# scan_out is signed off on its own arrival. Its edges need only stay nearer
+# to phase 0's than to those of phases 3 and 1, which are at least 2.0 ns away.
+SCAN_DELAY_OUTPUT_SKEW := 1.0
 SCAN_DELAY_DIR := $(SCAN_DIR)/delays
 SCAN_PARTITION_DB ?= $(P)/final/final.odb
 SCAN_PARTITION_SPEF ?= $(P)/final/final.spef
@@ -107,6 +112,12 @@ check-scan-top-delays:
 # on the chain, so the shift with delays must fail on it.
 SCAN_DELAY_CASE_FLOP := *u_acc.cache_col\[7\]*
 
+# The buffer that drives u_part5's ring_clk pin made 1 ns slow puts that
+# pin's edges twice the tolerance behind its column's clk pin, so the top
+# shift with delays must report a clock error on it.
+SCAN_DELAY_CASE_PIN := u_part5.ring_clk
+SCAN_DELAY_CASE_PIN_DELAY := 1000
+
 check-scan-delay-cases:
 	@mkdir -p $(SCAN_CASES)
 	@$(call scan_partition_sdf,fast)
@@ -114,7 +125,16 @@ check-scan-delay-cases:
 	'$(SCAN_DELAY_CASE_FLOP)' 3000 > $(SCAN_CASES)/late_clock.fault
 	@$(call scan_expect_fail,late_clock,$(call scan_partition_run,$(SCAN_PARTITION_NETLIST),$(SCAN_CASES)/late_clock,fast,\
 	$(SCAN_CASES)/late_clock.sdf))
-	@echo "SCAN DELAY CASES PASS: a flop with a late clock failed" | tee $(SCAN_CASES)/delay_verdict
+	@$(call scan_sdf,$(TOP),$(SCAN_TOP_DB),$(SCAN_TOP_SPEF),$(CELL_LIBS_fast) $(VIEWS)/$(PARTITION)_fast.lib,\
+	$(SCAN_DELAY_DIR)/$(TOP)_fast.sdf,$(VIEWS)/$(PARTITION).lef)
+	@tclsh tests/cases/late_driver.tcl $(SCAN_DELAY_DIR)/$(TOP)_fast.sdf $(SCAN_CASES)/late_pin.sdf \
+	$(SCAN_DELAY_CASE_PIN) $(SCAN_DELAY_CASE_PIN_DELAY) > $(SCAN_CASES)/late_pin.fault
+	@$(call scan_expect_fail,late_pin,$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_CASES)/late_pin,fast,\
+	$(SCAN_CASES)/late_pin.sdf,$(SCAN_DELAY_DIR)/$(PARTITION)_fast.sdf))
+	@grep '$(SCAN_DELAY_CASE_PIN) .* ns after phase' $(SCAN_CASES)/late_pin/scan.log | head -3 | sed 's/^/late_pin: /'
+	@grep -q '$(SCAN_DELAY_CASE_PIN) .* ns after phase' $(SCAN_CASES)/late_pin/scan.log \
+	|| { echo "SCAN FAIL cases: late_pin failed without a clock error on $(SCAN_DELAY_CASE_PIN)"; exit 1; }
+	@echo "SCAN DELAY CASES PASS: a flop with a late clock and a late partition clock pin failed" | tee $(SCAN_CASES)/delay_verdict
 
 # BROKEN NETLISTS
 # Each copy carries one fault, and its check must end in a SCAN FAIL verdict:

@@ -94,10 +94,13 @@ module scan_top_tb;
   realtime rise_time [4];
   int      pulses [4];
   int      bursts = 0;
-  real     clock_skew = 0.0;   // allowed error of clock edges, with delays
+  real     clock_skew = 0.0;    // allowed offset of a partition clock edge, with delays
+  real     output_skew = 0.0;   // the same for shift_clk_out
 
-  initial
+  initial begin
     void'($value$plusargs("clock_skew_ns=%f", clock_skew));
+    void'($value$plusargs("output_skew_ns=%f", output_skew));
+  end
 
   function automatic void clock_error(string message);
     if (clock_errors < REPORTED) begin
@@ -138,23 +141,96 @@ module scan_top_tb;
     end
   end
 
-  // Every clock pin of a column, and shift_clk_out, follow the column's phase.
-  // With delays the pins are compared only late after a falling edge, when
-  // every pin has followed the rising edge before it.
-  always @(clk) begin
-    #(0.1 + clock_skew);
-    if (checking && (clock_skew == 0.0 || !clk)) begin
-      for (int part = 0; part < 8; part++) begin
-        if (part_clk[part] !== phase[part % 4] || part_ring_clk[part] !== phase[part % 4]) begin
-          clock_error($sformatf("u_part%0d clocks %b %b against phase %0d at %b", part, part_clk[part],
-                                part_ring_clk[part], part % 4, phase[part % 4]));
-        end
-      end
-      if (shift_clk_out !== phase[0]) begin
-        clock_error($sformatf("shift_clk_out %b against phase 0 at %b", shift_clk_out, phase[0]));
+  // CLOCK PINS AGAINST THEIR PHASE
+  // Followers 0 to 15 are the clk and ring_clk pins of u_part0 to u_part7,
+  // follower 16 is shift_clk_out on phase 0. Every change of a follower must
+  // come within its tolerance of the same change of its phase, before or
+  // after it, and the change counts must agree at rest, so that a short extra
+  // pulse fails as well.
+  localparam int FOLLOWERS = 17;
+  logic [FOLLOWERS-1:0] follower;
+  int      phase_edges [4];
+  int      follower_edges [FOLLOWERS];
+  realtime largest_offset [FOLLOWERS];
+
+  assign follower = {shift_clk_out, part_ring_clk[7], part_clk[7], part_ring_clk[6], part_clk[6],
+                     part_ring_clk[5], part_clk[5], part_ring_clk[4], part_clk[4], part_ring_clk[3], part_clk[3],
+                     part_ring_clk[2], part_clk[2], part_ring_clk[1], part_clk[1], part_ring_clk[0], part_clk[0]};
+
+  function automatic string follower_name(int index);
+    if (index == FOLLOWERS - 1) begin
+      return "shift_clk_out";
+    end
+    return $sformatf("u_part%0d.%s", index / 2, index % 2 ? "ring_clk" : "clk");
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_phase_edges
+    always @(phase[n]) begin
+      if (checking) begin
+        phase_edges[n]++;
       end
     end
   end
+
+  for (genvar f = 0; f < FOLLOWERS; f++) begin : g_follower
+    localparam int COLUMN = f == FOLLOWERS - 1 ? 0 : (f / 2) % 4;
+    bit      apart = 1'b0;
+    bit      pin_first;
+    string   first_edge;
+    realtime apart_since;
+
+    // Runs after every change of the follower or its phase. Both may change
+    // in one time step without delays, so the interval is then 0.
+    function automatic void compare(bit pin_moved);
+      realtime tolerance = f == FOLLOWERS - 1 ? output_skew : clock_skew;
+      realtime offset;
+      if (follower[f] !== phase[COLUMN]) begin
+        if (!apart) begin
+          apart = 1'b1;
+          pin_first = pin_moved;
+          first_edge = (pin_moved ? follower[f] : phase[COLUMN]) === 1'b1 ? "rose" : "fell";
+          apart_since = $realtime;
+        end
+      end else if (apart) begin
+        apart = 1'b0;
+        offset = $realtime - apart_since;
+        if (offset > largest_offset[f]) begin
+          largest_offset[f] = offset;
+        end
+        if (offset > tolerance + 1.0e-6) begin
+          clock_error($sformatf("%s %s %0.3f ns %s phase %0d", follower_name(f), first_edge, offset,
+                                pin_first ? "before" : "after", COLUMN));
+        end
+      end
+    endfunction
+
+    always @(follower[f]) begin
+      if (checking) begin
+        follower_edges[f]++;
+        compare(1'b1);
+      end
+    end
+
+    always @(phase[COLUMN]) begin
+      if (checking) begin
+        compare(1'b0);
+      end
+    end
+  end
+
+  task automatic check_clocks_at_rest(string when);
+    if (part_clk !== 8'd0 || part_ring_clk !== 8'd0 || shift_clk_out !== 1'b0) begin
+      clock_error($sformatf("shift clocks %b %b %b at rest %s", part_clk, part_ring_clk, shift_clk_out, when));
+    end
+    for (int f = 0; f < FOLLOWERS; f++) begin
+      automatic int column = f == FOLLOWERS - 1 ? 0 : (f / 2) % 4;
+      if (follower_edges[f] != phase_edges[column]) begin
+        clock_error($sformatf("%s changed %0d times, phase %0d %0d times, %s", follower_name(f), follower_edges[f],
+                              column, phase_edges[column], when));
+        follower_edges[f] = phase_edges[column];
+      end
+    end
+  endtask
 
   // SHIFT
   task automatic check_outputs(int shifts);
@@ -198,6 +274,7 @@ module scan_top_tb;
 
   initial begin
     int failed;
+    int widest;
     string sync_chains;
     longest = 0;
     foreach (LENGTH[chain]) begin
@@ -210,9 +287,7 @@ module scan_top_tb;
     rst_n = 1'b1;
     repeat (24) @(posedge clk);
     checking = 1'b1;
-    if (part_clk !== 8'd0 || part_ring_clk !== 8'd0 || shift_clk_out !== 1'b0) begin
-      clock_error($sformatf("shift clocks %b %b %b at rest after reset", part_clk, part_ring_clk, shift_clk_out));
-    end
+    check_clocks_at_rest("after reset");
 
     // THREE BURSTS
     // The flops are read at each pause, so that a phase order that moves a
@@ -235,9 +310,7 @@ module scan_top_tb;
         #0.2;
         check_outputs(shifts);
         check_flops(shifts);
-        if (part_clk !== 8'd0 || part_ring_clk !== 8'd0 || shift_clk_out !== 1'b0) begin
-          clock_error($sformatf("shift clocks %b %b %b at rest after a burst", part_clk, part_ring_clk, shift_clk_out));
-        end
+        check_clocks_at_rest("after a burst");
         shift_en = shifts < longest + STREAM_BITS;
       end
     end
@@ -290,6 +363,12 @@ module scan_top_tb;
     end
     $display("phases: %0d %0d %0d %0d pulses in %0d bursts, %0d clock errors", pulses[0], pulses[1], pulses[2],
              pulses[3], bursts, clock_errors);
+    widest = 0;
+    for (int f = 1; f < FOLLOWERS - 1; f++) begin
+      widest = largest_offset[f] > largest_offset[widest] ? f : widest;
+    end
+    $display("clock pins: at most %0.3f ns from their phase (%s, tolerance %0.3f ns), shift_clk_out at most %0.3f ns from phase 0 (tolerance %0.3f ns)",
+             largest_offset[widest], follower_name(widest), clock_skew, largest_offset[FOLLOWERS-1], output_skew);
     if (failed > 0 || clock_errors > 0) begin
       $display("SCAN FAIL top: %0d of %0d chains or checks wrong, %0d clock errors", failed, CHAINS, clock_errors);
       $fatal(1, "scan shift failed");
