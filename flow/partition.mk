@@ -40,7 +40,7 @@ $(P)/final/final.odb: $(P)/final/inputs.sha
 
 $(P)/cts/cts.def: $(P)/cts/cts.odb ;
 $(P)/route/route.def: $(P)/route/route.odb ;
-$(P)/final/final.def $(P)/final/final.v $(P)/final/final.spef: $(P)/final/final.odb ;
+$(P)/final/final.def $(P)/final/final.v $(P)/final/final.spef $(P)/final/final.sdc: $(P)/final/final.odb ;
 
 # GDS
 # The cells' layouts are merged into the streamed DEF. The memories have no
