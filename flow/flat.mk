@@ -111,8 +111,9 @@ check-stagger: $(STAGGER_REPORTS)
 # BAD INPUTS
 # Flat timing must fail on a partition SPEF with one net renamed and on a top
 # SPEF that is missing; the stagger check on a shift phase moved one clk cycle
-# early; the clock check on one partition's clock pin reached 100 ps late.
-# Each case passes only on the failure it expects.
+# early; the clock check on one partition's clock pin reached 100 ps late;
+# flat timing on a port delay counted from a clock that reaches no register
+# of the top. Each case passes only on the failure it expects.
 check-flat-cases: $(FLAT_TOP_FILES)
 	@mkdir -p $(FLAT)/cases/renamed $(FLAT)/cases/missing
 	tclsh tests/cases/rename_spef_net.tcl $(VIEWS)/$(PARTITION).spef $(FLAT)/cases/renamed/$(PARTITION).spef dn_valid
@@ -123,6 +124,8 @@ check-flat-cases: $(FLAT_TOP_FILES)
 	grep '^FAIL unread file $(FLAT)/cases/missing/$(TOP).spef' $(FLAT)/cases/missing/flat.log
 	$(call flat_session,flow/check/flat_clocks.tcl,func,slow,constraints/$(TOP).func.sdc tests/cases/partition_clock_late.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/clocks,$(FLAT)/cases/clocks/clocks.log)
 	grep '^FAIL func slow: u_part3 registers on clk +[0-9.]* ps from the top.s, over ' $(FLAT)/cases/clocks/clocks_slow.rpt
+	$(call flat_session,flow/check/flat.tcl,func,slow,constraints/$(TOP).func.sdc tests/cases/partition_only_clock.sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/reference,$(FLAT)/cases/reference/flat.log)
+	grep '^FAIL func slow: no register of the top on part3_clk ' $(FLAT)/cases/reference/flat_func_slow.rpt
 
 check-stagger-cases: $(STAGGER_TOP_FILES)
 	$(call flat_session,flow/check/stagger.tcl,shift,slow,constraints/$(TOP).shift.sdc tests/cases/shift_phase_early.sdc,$(STAGGER_TOP_NETLIST),$(STAGGER_TOP_SPEF),$(VIEWS)/$(PARTITION).spef,$(FLAT)/cases/stagger,$(FLAT)/cases/stagger/stagger.log)

@@ -94,6 +94,116 @@ foreach sdc $::env(FLOW_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# PORT BUDGETS FROM THE TOP'S REGISTERS
+# at_mean_arrival takes its reference pin from every register that the clock
+# reaches, and here those include the partition copies' registers. The top's
+# sign-off sees the partitions as timing views without register clock pins,
+# so every port delay with a reference pin is set again, with its own
+# values, on the top register nearest the mean arrival of the top's
+# registers alone.
+set partition_names [lmap partition $partitions {get_full_name $partition}]
+
+proc top_reference {clock} {
+  set offsets {}
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set own [dict filter $pins script {pin time} {
+      expr {[lindex [split [get_full_name $pin] /] 0] ni $::partition_names}
+    }]
+    if {![dict size $own]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    dict for {pin time} $own {
+      dict lappend offsets [get_full_name $pin] [expr {abs($time - $mean)}]
+    }
+    lappend means "mean [format %.1f $mean] ps over [dict size $own] top registers at $corner"
+  }
+  set ranked [lmap {name gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] $name}]
+  return [list [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] $means]
+}
+
+# {port {line ...}} of the ports that have a delay with a reference pin, and
+# {clock {reference pin ...}}, one a line, from the constraints as they stand
+proc port_delays {file} {
+  write_sdc $file
+  set channel [open $file]
+  set ports {}
+  set clocks {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^set_(?:input|output)_delay } $line]} {
+      continue
+    }
+    set port ""
+    regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port
+    dict lappend ports $port $line
+    if {[string first " -reference_pin " $line] < 0} {
+      continue
+    }
+    if {$port ne "" && [regexp { -clock \[get_clocks \{([^\}]+)\}\] .* -reference_pin \[get_pins \{([^\}]+)\}\] } $line -> clock pin]} {
+      dict lappend clocks $clock $pin
+    } else {
+      lappend ::failures "unparsed port delay: $line"
+    }
+  }
+  close $channel
+  set referenced [dict filter $ports script {port lines} {
+    expr {[lsearch -glob $lines "* -reference_pin *"] >= 0}
+  }]
+  return [list $referenced $clocks]
+}
+
+lassign [port_delays $results/port_delays_${mode}_${corner}.sdc] referenced clocks
+if {[dict size $clocks] && [info commands ::clock_arrival::sinks] eq ""} {
+  lappend failures "no ::clock_arrival::sinks in this session to count the port budgets from"
+  set clocks {}
+}
+set references {}
+dict for {clock pins} $clocks {
+  lassign [top_reference $clock] best means
+  if {$best eq ""} {
+    lappend failures "no register of the top on $clock to count its port budgets from"
+    continue
+  }
+  lassign $best offset pin
+  puts "port budgets on $clock: reference pin $pin, [format %.1f $offset] ps off the [join $means {, }], in place of [join [lsort -unique $pins] {, }] for [llength $pins] port delays"
+  dict set references $clock $pin
+}
+
+# A port's delays are set again all together, in the written order. The
+# first delay of each kind (-min, -max, -rise, -fall) replaces that kind's
+# values on the port, and the others are added. A delay added beside one
+# with another reference pin would be timed as well.
+dict for {port lines} $referenced {
+  set kinds {}
+  foreach line $lines {
+    if {[regexp { -clock \[get_clocks \{([^\}]+)\}\] .* -reference_pin \[get_pins \{([^\}]+)\}\] } $line -> clock old]
+        && [dict exists $references $clock]} {
+      set line [string map [list "-reference_pin \[get_pins {$old}\]" "-reference_pin \[get_pins {[dict get $references $clock]}\]"] $line]
+    }
+    set kind [regexp -all -inline { -(?:min|max|rise|fall) } $line]
+    if {$kind ni $kinds} {
+      regsub { -add_delay } $line " " line
+      lappend kinds $kind
+    }
+    eval $line
+  }
+}
+
+# Each clock's delays must now count from its new reference pin alone, and
+# every port must keep as many delays as it had.
+lassign [port_delays $results/port_delays_${mode}_${corner}.sdc] now now_clocks
+dict for {clock pins} $now_clocks {
+  if {![dict exists $references $clock] || [lsort -unique $pins] ne [list [dict get $references $clock]]} {
+    lappend failures "port delays on $clock count from [join [lsort -unique $pins] {, }] after the reference pins were set again"
+  }
+}
+dict for {port lines} $referenced {
+  if {![dict exists $now $port] || [llength [dict get $now $port]] != [llength $lines]} {
+    lappend failures "port $port has a different number of delays after the reference pins were set again"
+  }
+}
+
 # SCAN FLOPS IN SHIFT MODE
 # A scan flop whose scan enable is at 1 under the mode's case analysis takes
 # its scan input, so a hold miss at its data pin cannot change what it
