@@ -270,8 +270,17 @@ own-checks-run: signoff-partition-run final-top
 	echo $$? > $(SIGNOFF_STATUS)/own; grep -h "PASS\|FAIL" $(BUILD)/signoff/own.log | tail -40
 
 # PICTURE
-# doc/layout.png is made here from the routed partition and committed for the
-# README. Cells are drawn only at 0.25 um a pixel or finer.
-picture: $(P)/final/final.def
-	PICTURE_DEF=$(P)/final/final.def PICTURE_LEFS= PICTURE_RESOLUTION=0.25 \
-	PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1
+# doc/engine.png, the routed engine for the README, and doc/layout.png, the
+# routed partition, are made here and committed. Cells are drawn only at
+# 0.25 um a pixel or finer, so the top is drawn at that resolution with the
+# partition's picture placed into each instance, and then scaled down.
+picture_run = PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(3) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(3).log 2>&1
+
+picture: $(P)/final/final.def $(T)/final/final.def $(VIEWS)/$(PARTITION).lef
+	@mkdir -p $(BUILD)/picture
+	$(call picture_run,$(P)/final/final.def,,$(BUILD)/picture/partition.png)
+	$(call picture_run,$(T)/final/final.def,$(VIEWS)/$(PARTITION).lef,$(BUILD)/picture/top.png)
+	cp $(BUILD)/picture/partition.png doc/layout.png
+	python3 flow/lib/picture_top.py $(T)/final/final.def $(BUILD)/picture/top.png $(P)/final/final.def \
+	$(BUILD)/picture/partition.png 0.25 900 doc/engine.png

@@ -11,10 +11,16 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only; wires and the grid would hide the floorplan.
-save_image -resolution $::env(PICTURE_RESOLUTION) \
+# Cells and macros only, over the die alone. Wires, the grid and the filler
+# and tap cells would hide the floorplan.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -resolution $::env(PICTURE_RESOLUTION) -area $area \
     -display_option {Layers/* false} \
     -display_option {Instances/* true} \
+    -display_option {Instances/Physical/* false} \
     -display_option {Nets/* false} \
     $::env(PICTURE_PNG)
 exit
