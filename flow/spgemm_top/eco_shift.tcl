@@ -13,10 +13,11 @@ source $platform/setRC.tcl
 # this tool's timer reads them 120 ps or more short where sign-off's reads a
 # few ps: it takes no common path pessimism off a budget that counts from a
 # reference register. Those ends are read here by the open tool's timer at
-# the slow corner, where sign-off read ring_in_data[23] 4.2 ps short on run
-# t23, and each end under the margin gets a delay buffer at its data pin for
-# every 12 ps it lacks, routed in place.
-set hold_margin 2
+# the slow corner, and each end under the margin gets a delay buffer at its
+# data pin for every 12 ps it lacks, routed in place. The margin covers the
+# choice of reference register: on run t25 this session and sign-off took
+# two registers 6.6 ps apart, and read ring_in_data[23] +3.6 and -3.1 ps.
+set hold_margin 10
 set buffer_step 12
 proc port_hold_misses {round} {
   extract_as_signoff $::results/eco_shift_$round.def $::results/eco_shift_$round.spef
