@@ -60,6 +60,7 @@ endef
 -include tests/scan/scan.mk
 -include flow/flat.mk
 -include flow/figures.mk
+-include flow/views.mk
 
 # PARTITION
 $(P)/synth/inputs.sha: FORCE

@@ -330,54 +330,136 @@ hop ``N+1``.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. ``make
-views-partition`` writes the routed partition's views into
-``build/spgemm_partition/views``, which the top reads for its own synthesis
-and layout. ``make final-top`` writes the top's DEF, GDS, netlist,
-parasitics and constraints into ``build/spgemm_top/final``.
+``make views`` writes every view of both levels from their final stage, the
+partition's into ``build/spgemm_partition/views`` and the top's into
+``build/spgemm_top/views``. The partition's layout and timing views come
+from ``make views-partition``, which the top also reads for its own
+synthesis and layout. ``make views`` reads another run's final stage of the
+top where ``TOP_FINAL`` names it. Files are named ``LEVEL.EXT``, with the
+corner or mode added where a view has several.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - variants
-     - status
+     - files
+     - command
+     - corner or mode
+     - estimate
    * - GDS
-     - partition; top, merged with the partition's
-     - one
-     - partition signed off (run p8), top built from a clean detailed route
-       (run t23) and not signed off
-   * - DEF
-     - top and partition
-     - one
-     - built
+     - ``spgemm_partition.gds``, ``spgemm_top.gds`` (the partitions' GDS
+       merged in)
+     - ``make views``, copies of the final stage's GDS
+     - none
+     - the memories, which have no layout in the kit and stay empty cells
    * - LEF abstract
-     - partition
-     - one
-     - built from the routed partition, supply pins on M6 only; none for the
-       top
-   * - Liberty
-     - partition
-     - SS, TT and FF, each written in a session of its own, from constraints
-       without the ports' driving cell
-     - built from the routed partition, none for the top
-   * - netlist
-     - top and partition, with scan
-     - one
-     - built
+     - ``spgemm_partition.lef``, ``spgemm_top.lef``
+     - ``make views``, by the layout tool from the routed database
+     - none
+     - none
+   * - Liberty, main view
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``make views``, one session a corner
+     - SS, TT and FF, written in ``func``, also serving ``capture``
+     - every arc through an SRAM or register file, whose views are
+       typical only
+   * - Liberty, shift view of the top
+     - ``spgemm_top_shift_slow.lib``, ``_typical``, ``_fast``
+     - ``make views``, in the same session as the corner's main view
+     - SS, TT and FF, written in ``shift``
+     - as the main view
+   * - netlist without physical cells
+     - ``LEVEL.logic.v``
+     - ``make views``
+     - none
+     - none
+   * - netlist with physical cells
+     - ``LEVEL.physical.v``, with fill and well taps, and the VDD and VSS
+       connections of every cell
+     - ``make views``
+     - none
+     - none
    * - SPEF
-     - top and partition
-     - one extraction, which serves both corners
-     - built with sign-off's extraction (rules, model and cut resistances)
+     - ``LEVEL.spef``
+     - ``make views``, copies of the final stage's extraction
+     - one extraction for every corner
+     - none
    * - SDC
-     - top and partition
-     - ``func``, ``capture`` and ``shift``
-     - in ``constraints/``; the partition's written SDC is functional mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``
+     - ``make views``, written by the timer
+     - one file a mode
+     - none
 
-A timing view written with several corners loaded gives the fast corner the
-slow corner's clock-to-output delays and hides hold misses at the level
-above, so each corner's view comes from a session of its own.
+The partition also keeps ``spgemm_partition.v`` and ``spgemm_partition.sdc``,
+the final stage's own netlist (with fill, without supplies) and functional
+constraints, which our flat timing reads.
+
+* Each corner's Liberty view is written with only that corner's libraries
+  loaded. With several corners loaded, the fast view got the slow corner's
+  clock-to-output delays, which hides hold misses at the level above.
+* The Liberty views are written from the mode's constraints without the
+  ports' driving cell, which would otherwise be counted into every arc.
+  ``test_mode`` and ``scan_en`` are static in every mode and have no arcs.
+* The partition takes its shift clock at ``clk``, so its main view already
+  holds the scan arcs of shift mode. A view written in shift mode gave the
+  same ``scan_in`` and ``scan_out`` arcs at SS.
+* The top's scan ports and ``shift_en`` are timed in shift mode against
+  ``clk`` through the shift divider. At SS, ``scan_in[0]`` has a hold time of
+  23 ps in the main view and 968 ps in the shift view, so the top has a shift
+  view of its own, and ``shift_en`` has arcs only there. Neither view has an
+  arc to ``shift_clk_out``. The tester times the scan ports against it
+  directly, as the shift constraints give.
+* A timing view leaves out the exceptions given with ``-through`` or
+  ``-to``, such as the bounded ring crossings, so its arcs can be tighter
+  than the constraints.
+* The extraction has a single model, so the one SPEF serves every corner.
+* Each mode's SDC is read on the routed tree with its extracted wires and
+  written back with every value resolved. Each port delay names the
+  register nearest the mean clock arrival at SS and FF as its reference
+  pin, and nothing outside the file is sourced. The driving cell is named
+  without its library, so that the file reads at every corner.
+* The SRAM and register file views are typical only, so every Liberty view
+  of the partition, and of the top through it, is an estimate wherever a
+  path passes through a memory.
+
+``make views-readback`` reads each view back in fresh sessions: the LEF
+abstracts in the layout tool, and the Liberty views, netlists, SPEF and
+constraints in the open timer, one corner and mode a session. Its report in
+``build/views/readback/report.txt`` gives the pin counts and the worst setup
+and hold slack of every mode at SS and FF, beside the final stage's
+figures. On the views of run t25 every Liberty view has exactly the ports of
+its netlist (391 for the partition, 1,368 for the top), and the LEF
+abstracts have the same signal pins. Slack is in ps, and the final stage of
+the top times only ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - SS setup / hold, read back
+     - SS setup / hold, final stage
+     - FF setup / hold, read back
+     - FF setup / hold, final stage
+   * - partition, ``func`` and ``capture``
+     - 125.7 / 35.1
+     - 125.6 / 35.0
+     - 398.8 / 12.5
+     - 395.7 / 12.5
+   * - partition, ``shift``
+     - 1184.9 / 35.1
+     - 1184.9 / 35.0
+     - 1217.0 / 12.5
+     - 1217.0 / 12.5
+   * - top, ``func`` and ``capture``
+     - 0.0 / 23.8
+     - 0.0 / 25.2
+     - 0.0 / 6.5
+     - 0.0 / 6.6
+   * - top, ``shift``
+     - 0.0 / 10.6
+     - not timed
+     - 0.0 / 8.4
+     - not timed
 
 Known limits
 ------------
