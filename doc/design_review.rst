@@ -138,7 +138,7 @@ it passes.
      - Chains step only between adjacent phases, through the top, column 0
        and column 1, or the top, column 3 and column 2.
      - own script: scan shift, on the routed netlists with clock-tree delays
-     - open: scan shift passes on the routed netlists of both levels without delays (run t15); with the routed cell and wire delays the partition passes at the fast and slow corners and the top at the fast corner; at the slow corner every chain of the top shifts correctly, but the check's clock pin comparison fails (``check-scan-top-delays``, pending)
+     - closed: scan shift passes on the routed netlists of both levels without delays and with the routed cell and wire delays at the fast and slow corners, every lockup latch holding its bit across its phase step (run t25, ``check-scan-partition-delays``, ``check-scan-top-delays``)
    * - R2-1
      - Stopping ``clk`` at an arbitrary divider state leaves two shift clocks
        high, because a clock gate whose clock is high when its enable drops

@@ -195,11 +195,13 @@ a broken copy of its input (``make check-scan-cases``,
      - the shift checks above with the cell and wire delays of the routed
        databases (SDF from their parasitics), at the fast corner with the
        shortest delays and at the slow corner with the longest; the clock
-       checks of the top allow 0.5 ns of error at the partition pins
-     - the partition passes at both corners; the top passes at the fast
-       corner; at the slow corner all 16 chains shift every bit in order,
-       but the comparison of the partition clock pins fails (see below);
-       fails on a partition whose flop has a clock wire 3 ns late
+       checks of the top compare the edge times of every partition clock
+       pin with its column's phase, within 0.5 ns, and of ``shift_clk_out``
+       with phase 0, within 1.0 ns
+     - both levels pass at both corners (run t25); the partition pins stay
+       within 0.155 ns of their phase at SS and ``shift_clk_out`` within
+       0.468 ns; fails on a partition whose flop has a clock wire 3 ns late
+       and on a top whose ``u_part5.ring_clk`` driver is 1 ns slow
        (``check-scan-delay-cases``)
 
 The capture test proves the sequence of the mode switch and capture, not
@@ -217,9 +219,11 @@ clock tree. At the fast corner the shift phase reaches the ``ring_clk`` pin
 of ``u_part3`` about 70 ps before its ``clk`` pin, while the partition's shift
 constraints time these data pins with both pins aligned and give extra hold
 margin only to the scan inputs of the ring registers. The scan inputs of the
-listed flops come from flops of their own tree. At the slow corner the top's comparison
-of the clock pins, made 0.6 ns after each falling edge of ``clk``, falls
-between the ``ring_clk`` and ``clk`` edges of ``u_part0`` and ``u_part4``
-and reports 12,912 clock errors, while every chain shifts correctly. That
-comparison needs the edge times rather than the levels, and the check is
-listed as pending.
+listed flops come from flops of their own tree. The top's clock pins are
+judged by edge times rather than levels, because at SS a sample taken at a
+fixed time after a ``clk`` edge fell between the ``ring_clk`` and ``clk``
+edges of one partition. The ``shift_clk_out`` tolerance is wider, because
+that port clocks nothing inside and its edges only need to stay nearer to
+phase 0 than to phases 3 and 1, which are at least 2.0 ns away. Wire delays
+from the top's buffers to the partition pins (1 to 5 ps) are not applied at
+the pins by the simulator, so the late-pin case slows the driving buffer.
