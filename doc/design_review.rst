@@ -121,7 +121,7 @@ it passes.
        2.0% at 1 x), with a dense M8 and M9 mesh and each bump modelled over
        its area.
      - sign-off IR of the top with the bump map
-     - open: from run t23 the sign-off IR check of the top is fed from the bump map (``signoff/spgemm_top.bumps.toml``), and its figure on t23 had not been read when this was written. Our own check at 1.25 x power reads 1.480% of VDD drop at the top and 1.762% with the partition, 1.336% and 1.682% of VSS, and 0.546% and 0.521% in shift (make check-ir, run t23), with 25 um bump pads; with 1 um pads the top reads 2.364%
+     - closed: the sign-off IR check of the top, fed from the bump map (``signoff/spgemm_top.bumps.toml``), passed on run t23 (2 of 2 items). Our own check at 1.25 x power reads 1.480% of VDD drop at the top and 1.762% with the partition, 1.336% and 1.682% of VSS, and 0.546% and 0.521% in shift (make check-ir, runs t23 and t25), with 25 um bump pads; with 1 um pads the top reads 2.364% (t23)
    * - 12
      - About 1,100 wires cross the spine beside the hub against about 450 free
        tracks, so the crossbar cannot stay in the spine.

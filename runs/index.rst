@@ -404,3 +404,23 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - 0
      - 13,618
      - `t23 and t24 <t23-clock-tree-and-grid.rst>`_
+   * - t25
+     - both
+     - clean `make signoff` of commit 41a9fa1: both levels to GDS, sign-off of each, own checks
+     - met
+     - 0
+     - -3.1 (shift, SS, sign-off)
+     - 0
+     - 0
+     - 13,619
+     - `t25 and t26 <t25-clean-signoff.rst>`_
+   * - t26
+     - top
+     - t25 rebuilt from the floorplan with the shift port hold margin of 10 ps (commit 1d21d2f)
+     - met
+     - 0
+     - +2.6 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 13,618
+     - `t25 and t26 <t25-clean-signoff.rst>`_
