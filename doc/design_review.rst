@@ -185,7 +185,7 @@ it passes.
      - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
        ``scan_in`` and ``scan_out`` are constrained against it.
      - shift-mode timing sign-off of the top
-     - open: every shift-mode timing item of the top passed at SS, TT and FF in the whole sign-off of run t21 (hold +3.9 ps at FF), and in sign-off's slack check of run t23 every session met but shift at SS, where hold is 4.2 ps short at the ring input ``ring_in_data[23]``, which the ECO does not yet repair in shift mode; no whole run has been made since t21
+     - open: in the whole sign-off of run t25 every shift-mode timing item of the top passed but hold at SS at ``ring_in_data[23]``, 3.1 ps short; on run t26, with the shift port hold stage, sign-off's slack check alone passes every session (shift hold +5.9 ps at SS, +3.8 ps at TT, +2.6 ps at FF); no whole run of t26 was made
    * - S-1
      - The job's semiring was written to a top register only, and nothing
        carried it to the partitions, so every lane ran plus-times.
