@@ -246,7 +246,10 @@ OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-captu
 # The partition's sign-off runs beside the top's flow, and the own checks
 # beside the top's sign-off. The IR check takes the activity of the
 # partition's sign-off. Each step records its exit status, and the target
-# fails if any step failed.
+# fails if any step failed. The release run is this target with
+# SIGNOFF_FLAGS="--release --record": the release bars at both levels, and
+# each level's figures written to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 .PHONY: signoff signoff-partition-run signoff-top-run own-checks-run
 
@@ -259,11 +262,11 @@ signoff:
 	grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
 
 signoff-partition-run: final-partition
-	@signoff run signoff/$(PARTITION).toml -j 4 --out $(BUILD)/signoff/partition > $(BUILD)/signoff/partition.log 2>&1; \
+	@signoff run signoff/$(PARTITION).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/partition > $(BUILD)/signoff/partition.log 2>&1; \
 	echo $$? > $(SIGNOFF_STATUS)/partition; tail -3 $(BUILD)/signoff/partition.log
 
 signoff-top-run: signoff-partition-run final-top
-	@signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/top > $(BUILD)/signoff/top.log 2>&1; \
+	@signoff run signoff/$(TOP).toml -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top > $(BUILD)/signoff/top.log 2>&1; \
 	echo $$? > $(SIGNOFF_STATUS)/top; tail -3 $(BUILD)/signoff/top.log
 
 own-checks-run: signoff-partition-run final-top
