@@ -41,7 +41,10 @@ PARTITION_SDC := constraints/$(PARTITION).func.sdc
 TOP_SDC := constraints/$(TOP).func.sdc
 PARTITION_CONSTRAINTS := $(wildcard constraints/$(PARTITION).*.sdc)
 TOP_CONSTRAINTS := $(wildcard constraints/$(TOP).*.sdc)
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+# The shared scripts that the layout stages source. Scripts of the views,
+# the readback and the picture are inputs of their own targets only, so
+# that a change to them rebuilds no layout.
+FLOW_LIBRARY := $(addprefix flow/lib/,corners.tcl extract.tcl final.tcl parasitics.tcl pins.tcl port_hold.tcl route.tcl scan.tcl)
 
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs' contents and settings, and is
