@@ -106,11 +106,14 @@ views: $(PARTITION_HANDOFF) views-top
 READBACK := $(BUILD)/views/readback
 READBACK_CASES := $(foreach corner,slow fast,$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
 READBACK_LOGS := $(foreach level,$(PARTITION) $(TOP),$(READBACK)/$(level).lef.log \
+	$(READBACK)/$(level).gds.log $(READBACK)/$(level).netlist.log \
 	$(foreach case,$(READBACK_CASES),$(READBACK)/$(level).$(case).log))
 
-# $(call readback_timing,LEVEL,VIEW DIR,LEFS,CORNER,MODE,LOG)
+# $(call readback_timing,LEVEL,VIEW DIR,LEFS,CORNER,MODE,LOG); the top's
+# shift mode checks the pins of its shift view.
+readback_view = $(2)/$(1)_$(if $(and $(filter $(TOP),$(1)),$(filter shift,$(3))),shift_)$(4).lib
 readback_timing = FLOW_BLOCK=$(1) FLOW_LEFS='$(PLATFORM_LEFS) $(3)' FLOW_LIBS='$(call view_libs,$(1),$(4))' \
-	FLOW_NETLIST=$(2)/$(1).logic.v FLOW_VIEW_LIB=$(2)/$(1)_$(4).lib FLOW_SPEF=$(2)/$(1).spef \
+	FLOW_NETLIST=$(2)/$(1).logic.v FLOW_VIEW_LIB=$(call readback_view,$(1),$(2),$(5),$(4)) FLOW_SPEF=$(2)/$(1).spef \
 	FLOW_SDC=$(2)/$(1).$(5).sdc FLOW_CORNER=$(4) FLOW_MODE=$(5) \
 	openroad -no_splash -threads $(THREADS) -exit flow/lib/readback_timing.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 
@@ -121,6 +124,27 @@ $(READBACK)/$(TOP).lef.log: $(TOP_VIEWS)/$(TOP).lef flow/lib/readback_lef.tcl
 	@mkdir -p $(@D)
 	FLOW_BLOCK=$(TOP) FLOW_LEFS='$(firstword $(PLATFORM_LEFS)) $<' $(call layout,flow/lib/readback_lef.tcl,$@)
 
+# The GDS in KLayout, against the LEF's outline, and the netlist with
+# physical cells linked against the LEF views alone.
+# $(call readback_gds,LEVEL,VIEW DIR,LOG)
+readback_gds = $(PYTHON_EXE) flow/lib/readback_gds.py $(2)/$(1).gds $(1) $(2)/$(1).lef > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+# $(call readback_netlist,LEVEL,NETLIST,MACRO LEFS,LOG)
+readback_netlist = FLOW_BLOCK=$(1) FLOW_LEFS='$(PLATFORM_LEFS) $(3)' FLOW_NETLIST=$(2) \
+	$(call layout,flow/lib/readback_netlist.tcl,$(4))
+
+$(READBACK)/$(PARTITION).gds.log: $(VIEWS)/$(PARTITION).gds $(VIEWS)/$(PARTITION).lef flow/lib/readback_gds.py
+	@mkdir -p $(@D)
+	$(call readback_gds,$(PARTITION),$(VIEWS),$@)
+$(READBACK)/$(TOP).gds.log: $(TOP_VIEWS)/$(TOP).gds $(TOP_VIEWS)/$(TOP).lef flow/lib/readback_gds.py
+	@mkdir -p $(@D)
+	$(call readback_gds,$(TOP),$(TOP_VIEWS),$@)
+$(READBACK)/$(PARTITION).netlist.log: $(VIEWS)/$(PARTITION).physical.v flow/lib/readback_netlist.tcl
+	@mkdir -p $(@D)
+	$(call readback_netlist,$(PARTITION),$<,$(MACRO_LEFS),$@)
+$(READBACK)/$(TOP).netlist.log: $(TOP_VIEWS)/$(TOP).physical.v $(VIEWS)/$(PARTITION).lef flow/lib/readback_netlist.tcl
+	@mkdir -p $(@D)
+	$(call readback_netlist,$(TOP),$<,$(VIEWS)/$(PARTITION).lef,$@)
+
 $(READBACK)/$(PARTITION).%.log: $(PARTITION_HANDOFF) flow/lib/readback_timing.tcl
 	@mkdir -p $(@D)
 	$(call readback_timing,$(PARTITION),$(VIEWS),$(MACRO_LEFS),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
@@ -128,8 +152,24 @@ $(READBACK)/$(TOP).%.log: $(TOP_HANDOFF) flow/lib/readback_timing.tcl
 	@mkdir -p $(@D)
 	$(call readback_timing,$(TOP),$(TOP_VIEWS),$(VIEWS)/$(PARTITION).lef,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
 
-$(READBACK)/report.txt: $(READBACK_LOGS)
-	{ grep -h '^READBACK' $^; grep -h '^FIGURES final' $(P)/final/final.log $(TOP_FINAL)/final.log; } > $@
+# The report fails where the two netlists of a level disagree on their
+# logic instances, or where a Liberty view lacks a port of its netlist.
+$(READBACK)/report.txt: $(READBACK_LOGS) flow/lib/readback_report.awk
+	{ grep -h '^READBACK' $(READBACK_LOGS); grep -h '^FIGURES final' $(P)/final/final.log $(TOP_FINAL)/final.log; } > $@.tmp
+	awk -f flow/lib/readback_report.awk $@.tmp
+	mv $@.tmp $@
 	cat $@
 
-views-readback: $(READBACK)/report.txt
+views-readback: $(READBACK)/report.txt views-readback-cases
+
+# Bad inputs: a LEF whose outline is 0.2 um wider than the GDS, and a
+# physical netlist with one cell's VDD pin left open.
+READBACK_CASES_DIR := $(READBACK)/cases
+.PHONY: views-readback-cases
+views-readback-cases: $(PARTITION_HANDOFF)
+	@mkdir -p $(READBACK_CASES_DIR)
+	cp $(VIEWS)/$(PARTITION).gds $(READBACK_CASES_DIR)/
+	tclsh tests/cases/widen_lef.tcl $(VIEWS)/$(PARTITION).lef $(READBACK_CASES_DIR)/$(PARTITION).lef 0.2
+	@$(call expect_fail,wide_lef,$(call readback_gds,$(PARTITION),$(READBACK_CASES_DIR),$(READBACK_CASES_DIR)/wide_lef.log),readback $(PARTITION): the GDS outline,$(READBACK_CASES_DIR)/wide_lef.log,$(READBACK_CASES_DIR))
+	tclsh tests/cases/open_supply.tcl $(VIEWS)/$(PARTITION).physical.v $(READBACK_CASES_DIR)/$(PARTITION).physical.v VDD
+	@$(call expect_fail,open_supply,$(call readback_netlist,$(PARTITION),$(READBACK_CASES_DIR)/$(PARTITION).physical.v,$(MACRO_LEFS),$(READBACK_CASES_DIR)/open_supply.log),readback $(PARTITION): the physical netlist,$(READBACK_CASES_DIR)/open_supply.log,$(READBACK_CASES_DIR))

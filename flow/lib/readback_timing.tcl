@@ -16,13 +16,13 @@ set view_pins [get_lib_pins -quiet $view/$design/*]
 set names [lmap pin $view_pins {get_name $pin}]
 set buses [lsort -unique [lmap name [lsearch -all -inline $names {*\[*}] {regsub {\[.*} $name {}}]]
 set bits [expr {[llength $names] - [llength $buses]}]
-puts "READBACK $design $corner liberty_pins $bits netlist_ports [llength [get_ports *]]"
+set mode $::env(FLOW_MODE)
+puts "READBACK $design $corner $mode view $view liberty_pins $bits netlist_ports [llength [get_ports *]] netlist_cells [llength [get_cells *]]"
 
 # SLACK OF ONE MODE
 # One mode a session, because with several modes loaded the open timer
 # read slack that none of them gives alone (no path at all, or 4.6 ns
 # short in capture on the partition).
-set mode $::env(FLOW_MODE)
 read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_SDC)
 puts [format "READBACK %s %s %s setup %.1f hold %.1f" $design $corner $mode \
