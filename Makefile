@@ -249,9 +249,10 @@ OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-captu
 # The partition's sign-off runs beside the top's flow, and the own checks
 # beside the top's sign-off. The IR check takes the activity of the
 # partition's sign-off. Each step records its exit status, and the target
-# fails if any step failed. The release run is this target with
-# SIGNOFF_FLAGS="--release --record": the release bars at both levels, and
-# each level's figures written to runs/signoff.csv.
+# fails if any step failed. SIGNOFF_FLAGS=--record writes each level's
+# main figures to runs/signoff.csv, which every later whole run compares
+# with; SIGNOFF_FLAGS=--release applies the release bars. The sign-off
+# command takes only one of the two in a run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 .PHONY: signoff signoff-partition-run signoff-top-run own-checks-run
