@@ -45,8 +45,13 @@ $(P)/final/final.def $(P)/final/final.v $(P)/final/final.spef $(P)/final/final.s
 # GDS
 # The cells' layouts are merged into the streamed DEF. The memories have no
 # layout in the kit and stay empty cells.
-$(P)/final/final.gds: $(P)/final/final.def flow/lib/gds.py
-	$(PYTHON_EXE) flow/lib/gds.py $< $@ $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(@D)/gds.log 2>&1 \
+# Like the stages, the GDS and the views below run again when the content
+# of their inputs changes, not their dates.
+$(P)/final/gds.sha: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def flow/lib/gds.py,$(MACRO_LEFS))
+
+$(P)/final/final.gds: $(P)/final/gds.sha
+	$(PYTHON_EXE) flow/lib/gds.py $(P)/final/final.def $@ $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(@D)/gds.log 2>&1 \
 	|| { tail -20 $(@D)/gds.log; exit 1; }
 
 # VIEWS
@@ -55,7 +60,10 @@ $(P)/final/final.gds: $(P)/final/final.def flow/lib/gds.py
 # parasitics and constraints. The timing views are written without the
 # ports' driving cell, which would count into every arc.
 VIEWS := $(P)/views
-$(VIEWS)/$(PARTITION).lef: $(P)/final/final.odb $(P)/final/final.spef flow/$(PARTITION)/abstract.tcl $(PARTITION_CONSTRAINTS)
+$(VIEWS)/inputs.sha: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def $(P)/final/final.spef flow/$(PARTITION)/abstract.tcl $(PARTITION_FLOW),$(LAYOUT_SETTINGS))
+
+$(VIEWS)/$(PARTITION).lef: $(VIEWS)/inputs.sha
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' constraints/$(PARTITION).ports.sdc > $(@D)/views.ports.sdc
 	sed -e 's|constraints/$(PARTITION).ports.sdc|$(@D)/views.ports.sdc|' $(PARTITION_SDC) > $(@D)/views.sdc

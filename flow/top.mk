@@ -70,8 +70,11 @@ $(T)/final/final.odb: $(T)/final/inputs.sha
 
 # GDS
 # The partitions' own GDS goes in beside the cells' layouts.
-$(T)/final/final.gds: $(T)/final/final.def $(VIEWS)/$(PARTITION).gds flow/lib/gds.py
-	$(PYTHON_EXE) flow/lib/gds.py $< $@ --lef $(VIEWS)/$(PARTITION).lef --block $(VIEWS)/$(PARTITION).gds \
+$(T)/final/gds.sha: $(T)/final/final.odb $(VIEWS)/$(PARTITION).gds FORCE
+	$(call stamp,$(T)/final/final.def $(VIEWS)/$(PARTITION).gds $(VIEWS)/$(PARTITION).lef flow/lib/gds.py,)
+
+$(T)/final/final.gds: $(T)/final/gds.sha
+	$(PYTHON_EXE) flow/lib/gds.py $(T)/final/final.def $@ --lef $(VIEWS)/$(PARTITION).lef --block $(VIEWS)/$(PARTITION).gds \
 	> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 $(T)/cts/cts.def: $(T)/cts/cts.odb ;
