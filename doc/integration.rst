@@ -71,17 +71,17 @@ Clocks
        capture
      - mean arrival 750.8 ps after the pin at the top's registers at SS, 27.1
        ps of skew among them, the partitions' registers within -10.0 to
-       +14.5 ps of it (run t23)
+       +14.5 ps of it (run r1)
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to ``clk``, with no phase relation assumed
-     - mean arrival 749.1 ps at the top's registers at SS (run t23), the
-       partitions' within +6.7 to +31.5 ps of the top's ``clk`` mean (run t23)
+     - mean arrival 749.1 ps at the top's registers at SS, the partitions'
+       within +6.7 to +31.5 ps of the top's ``clk`` mean (run r1)
    * - ``shift_clk_out``
      - 100 MHz, output
      - a route to the tester, which times the scan ports against it
      - the four phases reach the flops 2.18 to 2.87 ns apart at SS and 2.34
-       to 2.67 ns apart at FF (run t23)
+       to 2.67 ns apart at FF (run r1)
 
 Timing allows 40 ps of setup and 8 ps of hold uncertainty on every clock.
 The engine divides ``clk`` by eight for shift, so ``clk`` must run at 800 MHz
@@ -267,10 +267,11 @@ signed off at the slow corner, 0.63 V.
    * - static IR, functional workload, 1.25 x power
      - VDD 1.762% (1.480% top, 0.282% partition), VSS 1.682% (1.336% top,
        0.346% partition)
-     - t23, ``make check-ir``
+     - r1, ``make check-ir``
    * - static IR, shift with random fill, 1.25 x power
-     - VDD 0.546%, VSS 0.521%
-     - t23, ``make check-ir``
+     - VDD 0.546% (0.498% top, 0.048% partition), VSS 0.521% (0.471% top,
+       0.050% partition)
+     - r1, ``make check-ir``
 
 The IR figures rest on these assumptions:
 
@@ -423,14 +424,31 @@ constraints, which our flat timing reads.
   path passes through a memory.
 
 ``make views-readback`` reads each view back in fresh sessions: the LEF
-abstracts in the layout tool, and the Liberty views, netlists, SPEF and
-constraints in the open timer, one corner and mode a session. Its report in
-``build/views/readback/report.txt`` gives the pin counts and the worst setup
-and hold slack of every mode at SS and FF, beside the final stage's
-figures. On the views of run t25 every Liberty view has exactly the ports of
-its netlist (391 for the partition, 1,368 for the top), and the LEF
-abstracts have the same signal pins. Slack is in ps, and the final stage of
-the top times only ``func``.
+abstracts and the netlists with physical cells in the layout tool, each GDS
+in KLayout, and the Liberty views, logic netlists, SPEF and constraints in
+the open timer, one corner and mode a session, the top's shift mode with
+its shift view. Its report in ``build/views/readback/report.txt`` gives the
+pin counts and the worst setup and hold slack of every mode at SS and FF,
+beside the final stage's figures, and the target fails where a Liberty view
+lacks a port of its netlist, where the two netlists of a level disagree on
+their logic instances, where a GDS outline differs from its LEF or where a
+cell of the physical netlist lacks a supply connection. Two bad inputs, a
+LEF 0.2 um wider than its GDS and a physical netlist with one VDD pin left
+open, are seen to fail each time it runs.
+
+On the views of run r1 (the release databases):
+
+* every Liberty view, the top's shift views included, has exactly the ports
+  of its netlist, 391 for the partition and 1,368 for the top, and the LEF
+  abstracts have the same signal pins;
+* each GDS has the outline of its LEF (183.708 x 131.22 um and 765.9 x
+  341.28 um); the only empty cells are the partition's SRAM and register
+  file, which have no layout in the kit;
+* the netlists with physical cells link with every cell's VDD and VSS
+  connected, 25,163 logic instances of 305,630 in the partition and 80,268
+  of 1,825,985 in the top, the same as their logic netlists.
+
+Slack is in ps, and the final stage of the top times only ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -464,25 +482,20 @@ the top times only ``func``.
 Known limits
 ------------
 
-* The top is not signed off. Its last whole sign-off run, t21, failed only
-  on pending rows and on its scan exceptions, which are now named by the
-  lockup latches. Run t23 has had sign-off's slack, electrical, exceptions,
-  clocks and IR checks alone, with the results in the README.
-* The top's ``clk`` skew over its own registers is 27.1 ps at SS and 45.8 ps
-  at TT (run t23): the routed clock balance mixes threshold voltages in the
-  tree, and it balances at SS.
+* Release 1.0 has not been made. The README gives the state of each
+  level's sign-off on the databases of run r1, from which these views come.
+* The top's ``clk`` skew over its own registers is 27.1 ps at SS (run r1)
+  and 45.8 ps at TT (run t23): the routed clock balance mixes threshold
+  voltages in the tree, and it balances at SS.
 * In shift mode the top's registers spread 77.3 ps at SS, and each
   partition's ``ring_clk`` pin is reached 73.3 to 145.7 ps after its ``clk``
   pin (run t23, ``make clock-groups-top``). The partition's one chain link
   from its core registers to its ring registers keeps 300 ps of shift hold
   margin for this.
-* Flat timing reads 2.0 ps of hold short at one AXI input at FF, because in
-  the flat engine the port budgets count from the mean arrival over every
-  register, the partitions' included, where the top counts from its own.
 * The SRAM and register file views have only a typical corner, so every
   timing and power figure that involves them is an estimate, the Liberty
   views of the partition included.
-* The scan shift checks run with the routed delays at both corners. At SS the
-  top's check fails its comparison of the partition clock pins, which samples
-  them at a fixed time after each falling ``clk`` edge, while every chain
-  shifts every bit in order. The capture check runs without delays.
+* The scan shift checks run with the routed delays at both corners, and
+  list failed timing checks without letting them change a register; the
+  simulator does not apply the wire delays into the partition pins. The
+  capture check runs without delays.

@@ -198,7 +198,7 @@ a broken copy of its input (``make check-scan-cases``,
        checks of the top compare the edge times of every partition clock
        pin with its column's phase, within 0.5 ns, and of ``shift_clk_out``
        with phase 0, within 1.0 ns
-     - both levels pass at both corners (run t25); the partition pins stay
+     - both levels pass at both corners (runs t25 and r1); the partition pins stay
        within 0.155 ns of their phase at SS and ``shift_clk_out`` within
        0.468 ns; fails on a partition whose flop has a clock wire 3 ns late
        and on a top whose ``u_part5.ring_clk`` driver is 1 ns slow
