@@ -424,3 +424,13 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - 0
      - 13,618
      - `t25 and t26 <t25-clean-signoff.rst>`_
+   * - r1
+     - both
+     - clean `make signoff` of commit 444fbf7: both levels to GDS (the top as t26), own checks; the partition's release run and the top's whole run with --record on its databases
+     - met
+     - 0
+     - +2.6 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 13,618
+     - `r1 <r1-clean-signoff.rst>`_

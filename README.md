@@ -12,46 +12,47 @@ or-and.
 
 ![Routed engine: eight partitions in two mirrored rows, each with its six SRAMs along the outer edge and its register files under the pin edge, and the top's spine between the rows](doc/engine.png)
 
-The picture is the routed engine of run t25 without fill (`make picture`):
+The picture is the routed engine of run r1 without fill (`make picture`):
 the eight partitions stand in two mirrored rows with their SRAMs along the
 outer edges, and the top's logic fills the spine between them, with the R
 register and the hub in its middle. doc/layout.png shows one partition.
 
 ## Targets and measured results
 
-Figures come from run t25, the clean `make signoff` of commit 41a9fa1,
-and the top's timing and crossings also from run t26 (commit 1d21d2f,
-the same flow with the shift port hold margin raised), as each row says.
-Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
-corner (FF) for hold, with 5% derates and 40 ps setup uncertainty.
-The partition is signed off. The top is not: its whole sign-off of t25
-failed on one shift hold end (3.1 ps) and on four unlisted scan crossings,
-both fixed in t26, whose sign-off ran the slack, electrical and crossings
-checks alone.
+Figures come from run r1 (runs/r1-clean-signoff.rst): `make signoff` from a
+clean clone of commit 444fbf7 with an empty build folder, which rebuilt
+both levels to GDS and ran every own check, and the sign-off command run on
+its databases: the partition's release run, and the top's whole run with
+`--record`. The top's layout repeats run t26 exactly. Timing is at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for
+hold, with 5% derates and 40 ps setup uncertainty.
+
+**Release 1.0 has not been made.** The partition is signed off with the release bars on r1's databases. The top is not signed off: its whole run on r1 passed every check that had finished when this commit was made, 23 of them with lvs, drc, slack, electrical, crossings, power, IR and routing among them, but its constrained, exceptions, clocks and sdc checks and its record had not ended, so it gave no verdict. Its recorded figures in runs/signoff.csv still come from run t21, and the top's wire length and cell area have since moved by 4.5%, so a release run of the top fails its record check until a whole run with `--record` has ended.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 28 checks | t25, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | SIGNOFF FAIL on t25: slack (one shift hold end at SS, -3.1 ps) and crossings (four scan hops unlisted); every other check passed, lvs and drc among them. On t26: slack (54 of 54), electrical (19 of 19) and crossings (11 of 11) pass, with the other checks not run (SIGNOFF PARTIAL); the shift hold end that failed now reads +5.9 ps at worst in shift at SS | t25 whole run; t26 `--only slack,electrical,crossings` |
-| clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | t25, sign-off command |
-| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +24.0 ps at SS, +13.6 ps at TT and +7.3 ps at FF in func and capture, +5.9 ps at SS in shift, +3.8 ps at TT and +2.6 ps at FF in shift | t26, sign-off slack and electrical checks |
-| setup at the top's flip-flops (lockup latches aside), SS | met | func and capture 36.2 ps, shift 243.0 ps | t23, make report-setup-flops (same layout in t25) |
-| throughput, plus-times workload | at least 7.2 merge steps a cycle | 7.478 | t25, sign-off bench check |
-| partition cells | 25,000 estimated | 22,274 synthesized | t25, sign-off size check |
-| top cells | 48,000 planned | 47,494 synthesized, 80,258 after layout | t25, sign-off size check, make check-figures-top |
-| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um, 54.2% utilization); 260,559 um2 (765.9 x 340.2 um) | t25 |
-| detailed route and DRC, top | no violation | none in the flow, sign-off drc and lvs pass | t25 |
-| hold buffers | under 8% of cell area | partition 1.23% (558 cells); top 4.26% (6,839 cells), 6,841 in t26 | t25, make check-figures-* |
-| SLVT share | at most 35% of cells | partition 2.1%, top 14.3%, engine 5.5% | t25 |
-| clock tree, top | skew within the tree's 40 ps bound | 27.1 ps at SS over the top's 19,848 clk registers; 45.8 ps at TT (t23) | t25, make check-figures-top |
-| clock arrival, partitions against the top | each copy's mean within 40 ps of the top's | clk -10.0 to +14.5 ps, ring_clk +6.7 to +31.5 ps | t25, make check-flat-clocks |
-| static IR, partition | 0.5% at 1.25x | 0.282% VDD, 0.346% VSS in func; 0.048% and 0.050% in shift | t25, make check-ir |
-| static IR, whole engine | at most 3% per rail at 1.25x (2.7% aimed at), func and shift | 1.762% VDD (1.480% top), 1.682% VSS (1.336% top) in func; 0.546% VDD, 0.521% VSS in shift; sign-off's IR check of the top passes from the bump array | t25, make check-ir and sign-off ir check |
-| shift phases at the flops | 2.0 to 3.0 ns apart | 2.18 to 2.87 ns at SS, 2.34 to 2.67 ns at FF | t25, make check-stagger |
-| flat timing of the engine | setup and hold met in every mode at both corners | met; hold +7.6 ps at FF in func and capture, +10.0 ps in shift | t25, make check-flat |
-| scan shift with routed delays | every chain at both corners | both levels at FF and SS; partition clock pins within 0.155 ns of their phase at SS | t25, make check-scan-*-delays |
-| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | passes at both levels | t25, sign-off mutant check |
-| coverage | 90% of lines and branches at each level | passes at both levels | t25, sign-off coverage check |
+| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS with the release bars (`--release`), 29 checks, the lock included | r1, sign-off command |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | no verdict: every check that ended passed (23 checks, among them lvs, drc, slack 54 of 54, electrical, crossings, power 423.9 mW, IR, grid and routing); constrained, exceptions, clocks and sdc had not ended | r1, sign-off command |
+| clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | r1, sign-off command |
+| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +24.0 ps at SS, +13.6 ps at TT and +7.3 ps at FF in func and capture, +5.9, +3.8 and +2.6 ps in shift | r1, sign-off command |
+| setup at the top's flip-flops (lockup latches aside), SS | met | func and capture +35.6 ps, shift +243.0 ps | r1, make report-setup-flops |
+| throughput, plus-times workload | at least 7.2 merge steps a cycle | 7.478 | r1, sign-off bench check |
+| partition cells | 25,000 estimated | 22,274 synthesized | r1, sign-off size check |
+| top cells | 48,000 planned | 47,494 synthesized, 80,260 after layout | r1, sign-off size check, make check-figures-top |
+| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um, 54.2% utilization); 260,559 um2 (765.9 x 340.2 um) | r1, sign-off placement check |
+| detailed route and DRC | no violation | none in the flow; sign-off drc and lvs pass at both levels | r1 |
+| hold buffers | under 8% of cell area | partition 1.23% (558 cells); top 4.26% (6,839 cells) | r1, make check-figures-* |
+| SLVT share | at most 35% of cells | partition 2.1%, top 14.3% | r1, make check-figures-* |
+| clock tree, top | skew within the tree's 40 ps bound | 27.1 ps at SS over the top's 19,848 clk registers; 45.8 ps at TT (t23) | r1, make check-figures-top |
+| clock arrival, partitions against the top | each copy's mean within 40 ps of the top's | clk -10.0 to +14.5 ps, ring_clk +6.7 to +31.5 ps | r1, make check-flat-clocks |
+| static IR at 1.25 times power, full-rate plus-times (func) | at most 3% per rail for the engine (2.7% aimed at); shares 0.5% partition, 2.5% top | VDD 1.762% (partition 0.282%, top 1.480%); VSS 1.682% (partition 0.346%, top 1.336%) | r1, make check-ir |
+| static IR at 1.25 times power, shift with random fill | as above | VDD 0.546% (partition 0.048%, top 0.498%); VSS 0.521% (partition 0.050%, top 0.471%) | r1, make check-ir |
+| shift phases at the flops | 2.0 to 3.0 ns apart | 2.18 to 2.87 ns at SS, 2.34 to 2.67 ns at FF | r1, make check-stagger |
+| flat timing of the engine | setup and hold met in every mode at both corners | met; hold +7.6 ps at FF in func and capture, +10.0 ps in shift | r1, make check-flat |
+| scan shift with routed delays | every chain at both corners | both levels at FF and SS; partition clock pins within 0.155 ns of their phase at SS | r1, make check-scan-*-delays |
+| hand-off views | every view read back | every Liberty view has its netlist's ports, each GDS its LEF's outline, both netlists of each level agree; slack within 1.4 ps of the final stage in func | r1, make views-readback |
+| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 100%; top 93.3% and 95.0% by the design's own bench | r1, sign-off mutant check |
+| coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 96.9% by the design's own bench | r1, sign-off coverage check |
 
 ## Status
 
@@ -67,37 +68,43 @@ Closed:
   self-checking testbench with a bit-exact reference model, the Murphi
   models of the link credits and the B-row coalescer (`make model`, outside
   CI), and a shift-mode run through every column.
-- The partition from RTL to GDS, signed off in every mode at both corners
-  in the clean `make signoff` of t25 (SIGNOFF PASS).
-- Both levels rebuilt from a clean clone by one `make signoff` (t25): the
-  top's layout repeats exactly, with a clean detailed route, a designed
-  clock tree at 27.1 ps of skew at SS, 4.26% of hold buffers and static IR
-  at 1.762% on VDD. Every own check passed on it, each also seen to fail on
-  a bad input (`make check-*-cases`).
-- The flow extracts as sign-off does, and the top's shift hold at the ring
-  and AXI inputs is now judged by the open timer, which removes the common
-  clock pessimism from a port budget as sign-off does
-  (runs/t25-clean-signoff.rst).
-- Hand-off views of both levels (`make views`): GDS, LEF, Liberty a corner,
-  netlists, SPEF and each mode's constraints, read back by `make
-  views-readback` (doc/integration.rst).
+- Both levels rebuilt from a clean clone by one `make signoff` (r1), with
+  the same layout as t26: a clean detailed route, a designed clock tree at
+  27.1 ps of skew at SS, 4.26% of hold buffers and static IR at 1.762% on
+  VDD. Every own check passes on it, each also seen to fail on a bad input
+  (`make check-*-cases`).
+- The partition is signed off with the release bars (r1).
+- The top's layout checks on r1: lvs, drc, routing, grid, macros, power and IR pass, and so do its slack (every mode at SS, TT and FF), electrical and crossings checks.
+- Hand-off views of both levels (`make views`): GDS, LEF, Liberty a corner
+  (and the top's shift views), netlists with and without physical cells,
+  SPEF and each mode's constraints, all read back by `make views-readback`
+  on r1's databases (doc/integration.rst).
 
 Open:
-- The top's sign-off. Run t26, which fixes both misses of t25's whole run, has
-  had sign-off's slack, electrical and crossings checks alone, and they
-  pass. No whole run of the top has passed. The whole run of t25 had not
-  finished its grid, routing, macros, ir, constrained, exceptions, clocks
-  and sdc checks when this commit landed, so those results are unknown for
-  t25. The IR check passed on t23 from the bump array, and the exceptions,
-  constrained and sdc checks pass in CI on the top's early netlist.
-- Release 1.0 has not been made: it needs a clean `make signoff` with
-  SIGNOFF PASS at both levels, `make views` on those databases and the
-  release run of the sign-off command.
-- The top's clock tree meets 40 ps at SS (27.1 ps) but not at TT (45.8 ps),
-  because the routed balance swaps threshold voltages at SS.
-- The largest class of the top's hold buffers left is the links from the
-  partitions' outputs into the top's registers (2,925 of 6,839), whose cause
-  is not measured.
+- Release 1.0. It needs a whole run of the top with `--record` that ends,
+  then the top's release run on the same databases; the partition's release
+  run on r1 already passes. In r1 the top's whole run was still in its
+  exceptions audit after 3 h 15 min: its timing sessions and the audit of
+  each mode run one at a time on this top, the audit of func alone about
+  40 minutes and that of shift over 55.
+- In r1 the sign-off steps of `make signoff` stopped at once, because the
+  release flags given to it (`--release --record`) are not taken together
+  by the sign-off command. Each level's sign-off then ran on its own on the
+  same databases, and the IR check, which takes the activity of the
+  partition's sign-off run, was run again once that run existed. The
+  target now takes one flag at a time.
+- The top's clock tree meets 40 ps at SS (27.1 ps) but not at TT (45.8 ps,
+  t23), because the routed balance swaps threshold voltages at SS.
+- The largest class of the top's hold buffers is the links from the
+  partitions' outputs into the top's registers (2,925 of 6,839 in r1).
+  Measured on r1: 1,956 of the 2,755 buffers on chains from a partition
+  output were put in at the clock tree stage, on placement parasitics and
+  before the routed clock balance, and no later stage takes surplus
+  buffers out. On the final database at FF the 893 link ends with such a
+  chain keep +18.7 ps of hold at worst in func (+14.5 ps in shift), and 474
+  of them keep 40 ps or more, about the delay of their chains. Removing the
+  surplus after routing is not written
+  (runs/r1-clean-signoff.rst).
 - The shift port hold stage picks its reference registers otherwise than
   sign-off, and keeps a 10 ps margin for that (runs/t25-clean-signoff.rst).
 - Weaknesses of the own checks: static IR takes the activity from the
@@ -107,9 +114,12 @@ Open:
   pads, t23). The capture check runs without delays. The runs with delays
   list failed timing checks without letting them change a register, and the
   simulator does not apply the wire delays into the partition pins. The
-  views leave out exceptions given with `-through` or `-to`, and the top's
-  shift Liberty views were not read back. The bench's shift run is on the
-  RTL only and is not counted at a release (doc/verification.rst).
+  Liberty views leave out exceptions given with `-through` or `-to`. The
+  bench's shift run is on the RTL only and is not counted at a release
+  (doc/verification.rst).
+- Repeated lines that the duplicates tool finds between the top's ECO
+  stages (eco.tcl and eco_shift.tcl, shift.tcl) are left as they are,
+  since a change to those scripts rebuilds the top's layout.
 
 ## Building and testing
 
@@ -125,7 +135,11 @@ sign-off of both levels, and the shift divider check. `.ci/run` calls it from a 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, the partition's beside the top's flow, and the
 project's own checks beside the top's sign-off, and fails if any of them
-fails. Each step's exit status is kept in `build/signoff/status`. Its parts: `make final-partition` and `make final-top` (each
+fails. Each step's exit status is kept in `build/signoff/status`.
+`SIGNOFF_FLAGS=--record` writes each level's main figures to
+runs/signoff.csv, with which every later whole run compares them, and
+`SIGNOFF_FLAGS=--release` applies the release bars; the sign-off command
+takes one of the two in a run. Its parts: `make final-partition` and `make final-top` (each
 level's layout to GDS, with the partition's hand-off views in
 `build/spgemm_partition/views`), `make check-scan-partition`,
 `check-scan-top`, `check-scan-capture`, the shift checks with routed delays
@@ -138,8 +152,9 @@ they serve), `make report-setup-flops` (setup at the top's flip-flops in
 each mode), `make clock-groups-top CLOCK_STAGE=final` (clock arrivals by
 group) and `make bumps-top`, which writes the bump feed points that the
 top's sign-off configuration includes. `make views` writes the hand-off views of both levels from the final
-databases, and `make views-readback` reads them back
-(doc/integration.rst). Others: `make model`, `make picture`. Everything is built under `build/` from committed files only, and
+databases, and `make views-readback` reads them back and fails where a
+view disagrees with its netlist or LEF, with two bad inputs seen to fail
+each time (doc/integration.rst). Others: `make model`, `make picture`. Everything is built under `build/` from committed files only, and
 a stage runs again when the content of its inputs changes.
 
 Needed on the machine: the `signoff` command (the project's sign-off),
