@@ -256,14 +256,14 @@ signed off at the slow corner, 0.63 V.
      - value
      - run
    * - power, sign-off, whole engine
-     - 423.0 mW
-     - t21
+     - 423.9 mW
+     - r1
    * - power, sign-off, one partition
      - 51.9 mW
      - p7
    * - current at 1.25 times power, 0.7 V
-     - 755 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
-     - t21, derived from the power
+     - 757 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
+     - r1, derived from the power
    * - static IR, functional workload, 1.25 x power
      - VDD 1.762% (1.480% top, 0.282% partition), VSS 1.682% (1.336% top,
        0.346% partition)
@@ -288,7 +288,7 @@ The IR figures rest on these assumptions:
 The grid above the partitions carries M8 and M9 straps at 5.2 um pitch, and
 the partition's supply pins are on M6 only. Sign-off's IR check of the top
 takes the same bump array (``signoff/spgemm_top.bumps.toml``), against 2.0%
-at 1 x power. Its reading of run t23 had not ended when this was written.
+at 1 x power, and passes on run r1 (2 of 2 items).
 
 AXI subordinate
 ---------------
@@ -436,7 +436,7 @@ cell of the physical netlist lacks a supply connection. Two bad inputs, a
 LEF 0.2 um wider than its GDS and a physical netlist with one VDD pin left
 open, are seen to fail each time it runs.
 
-On the views of run r1 (the release databases):
+On the views of run r1:
 
 * every Liberty view, the top's shift views included, has exactly the ports
   of its netlist, 391 for the partition and 1,368 for the top, and the LEF

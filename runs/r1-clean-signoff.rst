@@ -79,8 +79,9 @@ audit of func alone about 40. To have the power, IR, grid, macro and
 routing checks before this record was written, they were also run alone on
 the same databases (``--only power,ir,routing,grid,macros``, from 21:37).
 
-When the record was written (22:40), the whole run had passed every check it
-had finished, and was still auditing the exceptions of shift mode, 53 minutes in:
+When the record was written (23:00), the whole run had passed every check it
+had finished, and was auditing the exceptions of capture mode, after those
+of func (about 40 minutes) and shift (58 minutes):
 
 .. code-block:: text
 

@@ -84,9 +84,9 @@ Open:
 - Release 1.0. It needs a whole run of the top with `--record` that ends,
   then the top's release run on the same databases; the partition's release
   run on r1 already passes. In r1 the top's whole run was still in its
-  exceptions audit after 3 h 15 min: its timing sessions and the audit of
-  each mode run one at a time on this top, the audit of func alone about
-  40 minutes and that of shift over 55.
+  exceptions audit, at capture mode, after 3 h 30 min: its timing sessions
+  and the audit of each mode run one at a time on this top, the audit of
+  func about 40 minutes and that of shift 58.
 - In r1 the sign-off steps of `make signoff` stopped at once, because the
   release flags given to it (`--release --record`) are not taken together
   by the sign-off command. Each level's sign-off then ran on its own on the
