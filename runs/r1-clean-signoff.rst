@@ -79,9 +79,8 @@ audit of func alone about 40. To have the power, IR, grid, macro and
 routing checks before this record was written, they were also run alone on
 the same databases (``--only power,ir,routing,grid,macros``, from 21:37).
 
-When the record was written (23:00), the whole run had passed every check it
-had finished, and was auditing the exceptions of capture mode, after those
-of func (about 40 minutes) and shift (58 minutes):
+When the record was written (23:20), the whole run had passed these
+checks:
 
 .. code-block:: text
 
@@ -110,10 +109,22 @@ them. The run alone of the layout checks:
     figures: wire_length_um=1.9826e+06 power_mw=423.88
     SIGNOFF PARTIAL spgemm_top (not signed off): 5 passed; not run: lock, design, bench, ...
 
-Not known for r1: the constrained, exceptions, clocks and sdc checks, which
-wait on the exceptions audit, and the goals and record checks at the end of
-the whole run. The run stopped with this session, so it gave no verdict and
-wrote no record; the top is not signed off. On the same layout, the
+and these ended in ERROR, after 13,675 s:
+
+.. code-block:: text
+
+    ERROR sdc          0 of 1 items passed, 13675 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/shift/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 13675 s
+    ERROR clocks       0 of 1 items passed, 13675 s
+    ERROR constrained  0 of 1 items passed, 13675 s
+
+The exceptions audit of func took about 40 minutes; that of shift, one
+timer session over the whole engine, was stopped at the 60-minute time-out
+of the sign-off command's default patience for this top. The configuration
+now sets a patience of 8. The run was still in its power, IR and routing
+checks when it stopped with this session, so it wrote no record, and the
+top is not signed off. On the same layout, the
 exceptions audit had never ended in a whole run since t21, whose run passed
 the constrained, clocks and sdc checks and failed exceptions only on the
 scan exceptions that have since been named by the lockup latches (run t23).

@@ -1,5 +1,9 @@
 include = ["signoff/spgemm_top.limits.toml", "signoff/spgemm_top.bumps.toml"]
 design = "designs/spgemm_top.json"
+# The exceptions audit of shift mode, one timer session over the whole
+# engine, had not ended after the 60 minutes that patience 3 gives (run r1),
+# and the sdc, exceptions, clocks and constrained checks failed on it.
+patience = 8
 
 [vars]
 partition = "build/spgemm_partition/views"

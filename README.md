@@ -27,12 +27,12 @@ its databases: the partition's release run, and the top's whole run with
 slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for
 hold, with 5% derates and 40 ps setup uncertainty.
 
-**Release 1.0 has not been made.** The partition is signed off with the release bars on r1's databases. The top is not signed off: its whole run on r1 passed every check that had finished when this commit was made, 23 of them with lvs, drc, slack, electrical, crossings, power, IR and routing among them, but its constrained, exceptions, clocks and sdc checks and its record had not ended, so it gave no verdict. Its recorded figures in runs/signoff.csv still come from run t21, and the top's wire length and cell area have since moved by 4.5%, so a release run of the top fails its record check until a whole run with `--record` has ended.
+**Release 1.0 has not been made.** The partition is signed off with the release bars on r1's databases. The top is not signed off: its whole run on r1 passed 23 checks, lvs, drc, slack, electrical, crossings, power, IR and routing among them, but its sdc, exceptions, clocks and constrained checks ended in ERROR, because the exceptions audit of shift mode had not ended after the 60 minutes that the sign-off command's default patience gives the top. The patience is now 8. The run had not ended its goals and record checks when this commit was made. Its recorded figures in runs/signoff.csv still come from run t21, and the top's wire length and cell area have since moved by 4.5%, so a release run of the top fails its record check until a whole run with `--record` has ended.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS with the release bars (`--release`), 29 checks, the lock included | r1, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | no verdict: every check that ended passed (23 checks, among them lvs, drc, slack 54 of 54, electrical, crossings, power 423.9 mW, IR, grid and routing); constrained, exceptions, clocks and sdc had not ended | r1, sign-off command |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | not signed off: 23 checks pass (lvs, drc, slack 54 of 54, electrical, crossings, power 423.9 mW, IR, grid and routing among them); sdc, exceptions, clocks and constrained end in ERROR on a 60-minute time-out of the shift mode audit | r1, sign-off command |
 | clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | r1, sign-off command |
 | clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +24.0 ps at SS, +13.6 ps at TT and +7.3 ps at FF in func and capture, +5.9, +3.8 and +2.6 ps in shift | r1, sign-off command |
 | setup at the top's flip-flops (lockup latches aside), SS | met | func and capture +35.6 ps, shift +243.0 ps | r1, make report-setup-flops |
@@ -83,10 +83,11 @@ Closed:
 Open:
 - Release 1.0. It needs a whole run of the top with `--record` that ends,
   then the top's release run on the same databases; the partition's release
-  run on r1 already passes. In r1 the top's whole run was still in its
-  exceptions audit, at capture mode, after 3 h 30 min: its timing sessions
-  and the audit of each mode run one at a time on this top, the audit of
-  func about 40 minutes and that of shift 58.
+  run on r1 already passes. In r1 the top's exceptions audit of func took
+  about 40 minutes and that of shift was stopped at the 60-minute
+  time-out, which failed the sdc, exceptions, clocks and constrained
+  checks; the timing sessions and audits run one at a time on this top, so
+  a whole run with patience 8 may take six hours or more.
 - In r1 the sign-off steps of `make signoff` stopped at once, because the
   release flags given to it (`--release --record`) are not taken together
   by the sign-off command. Each level's sign-off then ran on its own on the
