@@ -13,7 +13,7 @@ export PLATFORM_DIR
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all ci ci-function ci-early check-divider picture signoff ci-flow early early-inputs synth-partition floorplan-partition place-partition \
+.PHONY: all ci ci-parts ci-function ci-early check-divider picture signoff ci-flow early early-inputs synth-partition floorplan-partition place-partition \
 	check-partition targets-partition ir-partition equiv-partition synth-top floorplan-top place-top \
 	check-top targets-top FORCE
 .DELETE_ON_ERROR:
@@ -227,7 +227,12 @@ check-divider: $(BUILD)/divider/passed
 # both levels in every mode, and the divider's own check.
 CI_ONLY := lock,design,bench,mutants,coverage
 
-ci: ci-function ci-flow equiv-partition ci-early check-divider
+# The sign-off command's function checks run beside the partition's flow
+# and the early sign-off, each part's output kept together.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-parts
+
+ci-parts: ci-function ci-flow equiv-partition ci-early check-divider
 
 ci-function:
 	signoff run signoff/$(PARTITION).toml -j 12 --only $(CI_ONLY) --out $(BUILD)/ci/$(PARTITION)
