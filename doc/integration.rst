@@ -484,14 +484,15 @@ Known limits
 
 * Release 1.0 has not been made. The README gives the state of each
   level's sign-off on the databases of run r1, from which these views come.
-* The top's ``clk`` skew over its own registers is 27.1 ps at SS (run r1)
-  and 45.8 ps at TT (run t23): the routed clock balance mixes threshold
-  voltages in the tree, and it balances at SS.
+* The top's ``clk`` skew over its own registers is 27.1 ps at SS and
+  45.8 ps at TT (run r1, ``make clock-groups-top CLOCK_STAGE=final``). The
+  routed clock balance mixes threshold voltages in the tree, and it
+  balances at SS.
 * In shift mode the top's registers spread 77.3 ps at SS, and each
   partition's ``ring_clk`` pin is reached 73.3 to 145.7 ps after its ``clk``
-  pin (run t23, ``make clock-groups-top``). The partition's one chain link
-  from its core registers to its ring registers keeps 300 ps of shift hold
-  margin for this.
+  pin (run r1, the same report). The partition's one chain link from its
+  core registers to its ring registers keeps 300 ps of shift hold margin
+  for this.
 * The SRAM and register file views have only a typical corner, so every
   timing and power figure that involves them is an estimate, the Liberty
   views of the partition included.

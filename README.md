@@ -43,7 +43,7 @@ hold, with 5% derates and 40 ps setup uncertainty.
 | detailed route and DRC | no violation | none in the flow; sign-off drc and lvs pass at both levels | r1 |
 | hold buffers | under 8% of cell area | partition 1.23% (558 cells); top 4.26% (6,839 cells) | r1, make check-figures-* |
 | SLVT share | at most 35% of cells | partition 2.1%, top 14.3% | r1, make check-figures-* |
-| clock tree, top | skew within the tree's 40 ps bound | 27.1 ps at SS over the top's 19,848 clk registers; 45.8 ps at TT (t23) | r1, make check-figures-top |
+| clock tree, top | skew within the tree's 40 ps bound | 27.1 ps at SS over the top's 19,848 clk registers; 45.8 ps at TT | r1, make check-figures-top and make clock-groups-top CLOCK_STAGE=final |
 | clock arrival, partitions against the top | each copy's mean within 40 ps of the top's | clk -10.0 to +14.5 ps, ring_clk +6.7 to +31.5 ps | r1, make check-flat-clocks |
 | static IR at 1.25 times power, full-rate plus-times (func) | at most 3% per rail for the engine (2.7% aimed at); shares 0.5% partition, 2.5% top | VDD 1.762% (partition 0.282%, top 1.480%); VSS 1.682% (partition 0.346%, top 1.336%) | r1, make check-ir |
 | static IR at 1.25 times power, shift with random fill | as above | VDD 0.546% (partition 0.048%, top 0.498%); VSS 0.521% (partition 0.050%, top 0.471%) | r1, make check-ir |
@@ -95,7 +95,7 @@ Open:
   partition's sign-off run, was run again once that run existed. The
   target now takes one flag at a time.
 - The top's clock tree meets 40 ps at SS (27.1 ps) but not at TT (45.8 ps,
-  t23), because the routed balance swaps threshold voltages at SS.
+  r1), because the routed balance swaps threshold voltages at SS.
 - The largest class of the top's hold buffers is the links from the
   partitions' outputs into the top's registers (2,925 of 6,839 in r1).
   Measured on r1: 1,956 of the 2,755 buffers on chains from a partition
