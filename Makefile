@@ -247,7 +247,7 @@ ci-early: $(P)/place/place.def $(T)/synth/synth.v
 # and the project's own checks. All steps run, and the target fails if any
 # of them failed.
 OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases \
-	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases \
+	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases check-scan-capture-delays check-scan-capture-delay-cases \
 	check-flat check-flat-clocks check-flat-cases check-stagger check-stagger-cases check-figures-partition check-figures-top \
 	check-figures-cases check-ir check-ir-cases check-scan-inert check-scan-inert-cases
 

@@ -205,7 +205,9 @@ flops, and each engine chain about 1,250 top flops followed by two
 partition chains, 4,172 to 4,176 flops in all. One pattern therefore takes
 4,176 shift cycles, 41.8 us, with its unload overlapped with the next load,
 plus the two capture pulses and the mode changes. ``make check-scan-capture``
-runs this sequence on the routed top of run t21, without delays.
+runs this sequence on the routed top without delays, and
+``make check-scan-capture-delays`` runs it with the routed delays at FF and
+SS. Both pass on run r1's databases.
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -499,4 +501,4 @@ Known limits
 * The scan shift checks run with the routed delays at both corners, and
   list failed timing checks without letting them change a register; the
   simulator does not apply the wire delays into the partition pins. The
-  capture check runs without delays.
+  capture check with delays passes at both corners on run r1's databases.

@@ -203,14 +203,27 @@ a broken copy of its input (``make check-scan-cases``,
        0.468 ns; fails on a partition whose flop has a clock wire 3 ns late
        and on a top whose ``u_part5.ring_clk`` driver is 1 ns slow
        (``check-scan-delay-cases``)
+   * - ``check-scan-capture-delays``
+     - the capture check with the routed delays on the tested copy, the
+       top's SDF on the top and the partition's on each of the eight
+       instances, at both corners; the reference copy keeps none. Besides
+       the bits, a failed timing check of the tested copy between the two
+       ``scan_en`` changes fails the run
+     - passes at FF and SS on run r1's databases: the same 9,232 of 66,781
+       bits changed as without delays, no failed timing check in the
+       capture window, the partition ``clk`` pins 0.247 to 0.262 ns (FF) and
+       0.466 to 0.490 ns (SS) behind the ``clk`` port. Fails on a top whose
+       ``u_part5.clk`` driver is 1 ns slow, which drops both 0.625 ns
+       capture pulses at that pin after a clean load: 906 bits of
+       ``u_part5`` and 68 of its up receiver in the top wrong
+       (``check-scan-capture-delay-cases``)
 
 The capture test proves the sequence of the mode switch and capture, not
 the capture logic itself: both copies share the netlist, and the equivalence
-proofs cover its logic. It runs without delays, and ``ring_clk`` stays low.
+proofs cover its logic. ``ring_clk`` stays low in capture.
 608 bits read unknown in both copies (runs t17 and t21), because the memory model leaves its
 read register unknown after a cycle without chip enable; they are compared
-as unknown. Only the two delay checks run with clock-tree delays. They judge
-the shifted bits, and list the failed timing checks of the cell models
+as unknown. The shift checks with delays judge the shifted bits, and list the failed timing checks of the cell models
 without letting them change a register, because the scan flop's model checks
 its data pin even while ``scan_en`` selects the scan input. At the fast
 corner the top lists 5,875 such failures on 156 flops, every one in a
@@ -227,3 +240,16 @@ that port clocks nothing inside and its edges only need to stay nearer to
 phase 0 than to phases 3 and 1, which are at least 2.0 ns away. Wire delays
 from the top's buffers to the partition pins (1 to 5 ps) are not applied at
 the pins by the simulator, so the late-pin case slows the driving buffer.
+
+The capture check with delays reads ``scan_out`` 6.0 ns after each rising edge
+of ``shift_clk_out``, inside the window that the integration notes give,
+and prints the time windows of the load, the capture and the unload, by
+which the failed timing checks are sorted. Its load and unload list 2,431
+hold failures at FF, short by 5 ps at most, on 12 flops of ``u_part1``'s
+ring station (``u_sync_ack.stage1`` and ``response_data``), and 3,658 at
+SS on 26 flops of the same station, setup short by 19 ps at most and hold
+by 8 ps. These are the data pins described above, which ``scan_en`` does
+not select in the shift. The timing checks only see a data change near the local
+clock edge: a path that misses the period by more than the hold window
+shows in the bits alone, and so does a skew between the top and a
+partition, which both copies' flops see at their own edges.

@@ -1,6 +1,7 @@
 # SCAN SHIFT AND RESET CHECKS
 .PHONY: check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases \
-	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases
+	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases check-scan-capture-delays \
+	check-scan-capture-delay-cases
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_PARTITION_NETLIST ?= $(P)/final/final.v
@@ -51,18 +52,30 @@ scan_top_run = $(call scan_prepare,$(3),spgemm_top,16,^u_(ring_)?reset_sync\.sta
 check-scan-top:
 	@$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_TOP_DIR))
 
-# $(call scan_capture_run,TOP NETLIST,PARTITION NETLIST,DIR): two copies of the
-# top netlist, one loaded, captured and unloaded as the tester does it, the
-# other loaded by deposit and captured without a mode change. The second copy
-# has its own module names.
+# $(call scan_capture_run,TOP NETLIST,PARTITION NETLIST,DIR[,CORNER,TOP SDF,PARTITION SDF]): two
+# copies of the top netlist, one loaded, captured and unloaded as the tester
+# does it, the other loaded by deposit and captured without a mode change.
+# The second copy has its own module names. With a corner, only the tested
+# copy takes the delays, and the verdict also judges its failed timing
+# checks (checks.log).
 scan_capture_run = $(call scan_prepare,$(3),spgemm_top,16,^u_(ring_)?reset_sync\.stage,$(1) $(2),\
 	$(3)/chains_deposit.sv tests/scan/scan_capture_copy.sv tests/scan/scan_capture_tb.sv) && \
 	sed -E 's/\<spgemm_(top|partition)\>/spgemm_\1_reference/g' $(1) $(2) > $(3)/reference.v && \
 	realpath $(3)/reference.v >> $(3)/files.f && \
-	{ $(call simulate_netlist,$(3)/files.f,scan_capture_tb,1,$(3)/scan.log); } && $(call scan_verdict,$(3),$(3)/scan.log)
+	$(if $(4),$(call scan_capture_delays,$(3),$(4),$(5),$(6)),\
+	{ $(call simulate_netlist,$(3)/files.f,scan_capture_tb,1,$(3)/scan.log); } && $(call scan_verdict,$(3),$(3)/scan.log))
 
 check-scan-capture:
 	@$(call scan_capture_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_CAPTURE_DIR))
+
+# $(call scan_capture_delays,DIR,CORNER,TOP SDF,PARTITION SDF): the timing
+# checks are read even when the bits failed, so the simulation runs in a
+# subshell of its own.
+SCAN_CAPTURE_SCOPE := scan_capture_tb.tested.g_copy.dut
+scan_capture_delays = { ( $(call simulate_netlist_delays,$(1)/files.f,scan_capture_tb,1,$(1)/scan.log,$(2),\
+	$(SCAN_CAPTURE_SCOPE)=$(strip $(3)) $(foreach n,0 1 2 3 4 5 6 7,$(SCAN_CAPTURE_SCOPE).u_part$(n)=$(strip $(4)))) ); \
+	tclsh tests/scan/timing_checks.tcl $(2) $(1)/scan.log $(1)/scan.log.checks $(SCAN_CAPTURE_SCOPE) > $(1)/checks.log; \
+	grep -v '^SCAN\|^  ' $(1)/checks.log; $(call scan_verdict,$(1),$(1)/checks.log); }
 
 # SCAN SHIFT WITH DELAYS
 # The same shifts with the cell and wire delays of the routed databases, at
@@ -92,9 +105,11 @@ scan_sdf = mkdir -p $(dir $(5)) && for file in $(2) $(3) $(6); do \
 	FLOW_BLOCK=$(1) FLOW_LIBS='$(strip $(4))' FLOW_RESULTS=$(dir $(5)) FLOW_DB=$(2) FLOW_SPEF=$(3) FLOW_SDF=$(strip $(5)) \
 	$(if $(6),FLOW_PARTITION_LEF=$(strip $(6)) FLOW_PARTITION_CELL=$(PARTITION)) $(call layout,flow/check/sdf.tcl,$(strip $(5)).log)
 
-# $(call scan_partition_sdf,CORNER)
+# $(call scan_partition_sdf,CORNER) and $(call scan_top_sdf,CORNER)
 scan_partition_sdf = $(call scan_sdf,$(PARTITION),$(SCAN_PARTITION_DB),$(SCAN_PARTITION_SPEF),$(CELL_LIBS_$(1)) $(MACRO_LIBS),\
 	$(SCAN_DELAY_DIR)/$(PARTITION)_$(1).sdf)
+scan_top_sdf = $(call scan_sdf,$(TOP),$(SCAN_TOP_DB),$(SCAN_TOP_SPEF),$(CELL_LIBS_$(1)) $(VIEWS)/$(PARTITION)_$(1).lib,\
+	$(SCAN_DELAY_DIR)/$(TOP)_$(1).sdf,$(VIEWS)/$(PARTITION).lef)
 
 check-scan-partition-delays:
 	@$(foreach corner,$(SCAN_DELAY_CORNERS),$(call scan_partition_sdf,$(corner)) && \
@@ -102,9 +117,7 @@ check-scan-partition-delays:
 	$(SCAN_DELAY_DIR)/$(PARTITION)_$(corner).sdf) &&) true
 
 check-scan-top-delays:
-	@$(foreach corner,$(SCAN_DELAY_CORNERS),$(call scan_partition_sdf,$(corner)) && \
-	$(call scan_sdf,$(TOP),$(SCAN_TOP_DB),$(SCAN_TOP_SPEF),$(CELL_LIBS_$(corner)) $(VIEWS)/$(PARTITION)_$(corner).lib,\
-	$(SCAN_DELAY_DIR)/$(TOP)_$(corner).sdf,$(VIEWS)/$(PARTITION).lef) && \
+	@$(foreach corner,$(SCAN_DELAY_CORNERS),$(call scan_partition_sdf,$(corner)) && $(call scan_top_sdf,$(corner)) && \
 	$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_DELAY_DIR)/top_$(corner),$(corner),\
 	$(SCAN_DELAY_DIR)/$(TOP)_$(corner).sdf,$(SCAN_DELAY_DIR)/$(PARTITION)_$(corner).sdf) &&) true
 
@@ -125,8 +138,7 @@ check-scan-delay-cases:
 	'$(SCAN_DELAY_CASE_FLOP)' 3000 > $(SCAN_CASES)/late_clock.fault
 	@$(call scan_expect_fail,late_clock,$(call scan_partition_run,$(SCAN_PARTITION_NETLIST),$(SCAN_CASES)/late_clock,fast,\
 	$(SCAN_CASES)/late_clock.sdf))
-	@$(call scan_sdf,$(TOP),$(SCAN_TOP_DB),$(SCAN_TOP_SPEF),$(CELL_LIBS_fast) $(VIEWS)/$(PARTITION)_fast.lib,\
-	$(SCAN_DELAY_DIR)/$(TOP)_fast.sdf,$(VIEWS)/$(PARTITION).lef)
+	@$(call scan_top_sdf,fast)
 	@tclsh tests/cases/late_driver.tcl $(SCAN_DELAY_DIR)/$(TOP)_fast.sdf $(SCAN_CASES)/late_pin.sdf \
 	$(SCAN_DELAY_CASE_PIN) $(SCAN_DELAY_CASE_PIN_DELAY) > $(SCAN_CASES)/late_pin.fault
 	@$(call scan_expect_fail,late_pin,$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_CASES)/late_pin,fast,\
@@ -135,6 +147,39 @@ check-scan-delay-cases:
 	@grep -q '$(SCAN_DELAY_CASE_PIN) .* ns after phase' $(SCAN_CASES)/late_pin/scan.log \
 	|| { echo "SCAN FAIL cases: late_pin failed without a clock error on $(SCAN_DELAY_CASE_PIN)"; exit 1; }
 	@echo "SCAN DELAY CASES PASS: a flop with a late clock and a late partition clock pin failed" | tee $(SCAN_CASES)/delay_verdict
+
+# SCAN CAPTURE WITH DELAYS
+# The capture check with the routed delays on the tested copy, the top's on
+# the top and the partition's on each of its instances. The reference copy
+# keeps none, since it gives the expected state. Each corner runs even when
+# the other failed.
+check-scan-capture-delays:
+	@failed=0; $(foreach corner,$(SCAN_DELAY_CORNERS),( $(call scan_partition_sdf,$(corner)) && $(call scan_top_sdf,$(corner)) && \
+	$(call scan_capture_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_DELAY_DIR)/capture_$(corner),$(corner),\
+	$(SCAN_DELAY_DIR)/$(TOP)_$(corner).sdf,$(SCAN_DELAY_DIR)/$(PARTITION)_$(corner).sdf) ) || failed=1;) exit $$failed
+
+# The buffer that drives u_part5's clk pin made 1 ns slow. Its 5 ns shift
+# pulses pass late, so the load stays clean, but the simulator drops the
+# 0.625 ns capture pulses as a slow cell does, so u_part5 captures nothing
+# and the bits of u_part5 and of the top's flops behind its up link must
+# fail. Without delays no pulse is lost.
+SCAN_CAPTURE_CASE_PIN := u_part5.clk
+SCAN_CAPTURE_CASE_PIN_DELAY := 1000
+
+check-scan-capture-delay-cases:
+	@mkdir -p $(SCAN_CASES)
+	@$(call scan_partition_sdf,fast)
+	@$(call scan_top_sdf,fast)
+	@tclsh tests/cases/late_driver.tcl $(SCAN_DELAY_DIR)/$(TOP)_fast.sdf $(SCAN_CASES)/late_capture.sdf \
+	$(SCAN_CAPTURE_CASE_PIN) $(SCAN_CAPTURE_CASE_PIN_DELAY) > $(SCAN_CASES)/late_capture.fault
+	@$(call scan_expect_fail,late_capture,$(call scan_capture_run,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),\
+	$(SCAN_CASES)/late_capture,fast,$(SCAN_CASES)/late_capture.sdf,$(SCAN_DELAY_DIR)/$(PARTITION)_fast.sdf))
+	@grep -h '^$(subst .clk,,$(SCAN_CAPTURE_CASE_PIN)): \|^SCAN FAIL capture: \|^$(SCAN_CAPTURE_CASE_PIN): ' \
+	$(SCAN_CASES)/late_capture/scan.log | sed 's/^/late_capture: /'
+	@grep -q '^SCAN FAIL capture: 0 load, 0 deposit, [1-9]' $(SCAN_CASES)/late_capture/scan.log \
+	&& grep -q '^$(subst .clk,,$(SCAN_CAPTURE_CASE_PIN)): .*, [1-9][0-9]* wrong$$' $(SCAN_CASES)/late_capture/scan.log \
+	|| { echo "SCAN FAIL cases: late_capture failed without wrong captured bits of $(subst .clk,,$(SCAN_CAPTURE_CASE_PIN)) after a clean load"; exit 1; }
+	@echo "SCAN CAPTURE DELAY CASES PASS: a partition clk driver 1 ns slow failed in capture" | tee $(SCAN_CASES)/capture_delay_verdict
 
 # BROKEN NETLISTS
 # Each copy carries one fault, and its check must end in a SCAN FAIL verdict:

@@ -3,8 +3,10 @@
 module scan_capture_tb;
   import scan_chains_pkg::*;
 
+  localparam real HALF     = 0.625;    // ns, half the clk period
   localparam int  PAUSE    = 24;       // clk cycles from shift_en falling to the clock stop
-  localparam real SAMPLE   = 2.0;      // ns after shift_clk_out rises
+  localparam real SAMPLE   = 2.0;      // ns after shift_clk_out rises, scan_in changes
+  localparam real READ     = 6.0;      // ns after shift_clk_out rises, scan_out is read
   localparam real STOPPED  = 40.0;     // ns without a shift_clk_out edge
   localparam real QUIET    = 5.0;      // ns with clk held low around each change
   localparam int  REPORTED = 8;        // lines printed for each kind of error
@@ -26,9 +28,12 @@ module scan_capture_tb;
   // change adds or loses an edge at any flop or partition pin, and that the
   // unload returns the captured state of the top and of every partition in
   // chain order. Both copies share the netlist, so a fault in the capture
-  // logic itself shows up in both and is left to the equivalence proof. The
-  // simulation has no delays, so hold and setup across the mode change and
-  // at speed are left to timing sign-off in capture mode. ring_clk stays low
+  // logic itself shows up in both and is left to the equivalence proof.
+  // Without delays, hold and setup across the mode change and at speed are
+  // left to timing sign-off in capture mode. With the routed delays on the
+  // tested copy, a capture pulse that reaches a flop late or a path that
+  // misses the period gives a wrong bit, and the failed timing checks of
+  // each window printed below are judged after the run. ring_clk stays low
   // in capture, as the integration notes give it, so the ring flops only
   // show that they hold. A macro read without chip enable leaves its read
   // register unknown, and the flops behind it are unknown in both copies.
@@ -45,7 +50,7 @@ module scan_capture_tb;
   logic reference_clk;
   logic reference_ring_clk;
 
-  always #0.625 clk_free = ~clk_free;
+  always #HALF clk_free = ~clk_free;
 
   assign tested_clk = clk_free & (tested_run | capture_run);
   assign reference_clk = clk_free & (reference_run | capture_run);
@@ -157,6 +162,8 @@ module scan_capture_tb;
   int         ring_rises [8];
   int         out_rises = 0;
   bit         counting = 1'b0;
+  realtime    pulse_time [2];     // clk rises given in capture
+  realtime    clk_latency [8][2];
 
   `define PARTITION_CLOCKS(N) \
     assign part_clk[N] = tested.g_copy.dut.u_part``N.clk; \
@@ -174,6 +181,9 @@ module scan_capture_tb;
   for (genvar n = 0; n < 8; n++) begin : g_pins
     always @(posedge part_clk[n]) begin
       if (counting) begin
+        if (clk_rises[n] < 2) begin
+          clk_latency[n][clk_rises[n]] = $realtime - pulse_time[clk_rises[n]];
+        end
         clk_rises[n]++;
       end
     end
@@ -274,6 +284,7 @@ module scan_capture_tb;
     int total;
     int total_changed;
     int total_unknown;
+    realtime window_start;
 
     // PATTERN
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -298,6 +309,7 @@ module scan_capture_tb;
     // LOAD
     // One burst of LONGEST shift cycles fills every chain, the longest
     // included, and the clock stops low once the divider has drained.
+    window_start = $realtime;
     #0.2;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][0];
@@ -315,6 +327,7 @@ module scan_capture_tb;
     @(negedge clk_free);
     tested_run = 1'b0;
     #QUIET;
+    $display("window load %0.3f %0.3f ns", window_start, $realtime);
     check_rest("after the load");
     tested.g_copy.probe.sample();
     loaded = tested.g_copy.probe.value;
@@ -366,10 +379,13 @@ module scan_capture_tb;
     // scan_en falls and rises with clk held low, as the integration notes
     // ask, and two pulses at 800 MHz reach both copies.
     counting = 1'b1;
+    window_start = $realtime;
     #QUIET;
     scan_en = 1'b0;
     #QUIET;
     @(negedge clk_free);
+    pulse_time[0] = $realtime + HALF;
+    pulse_time[1] = $realtime + 3 * HALF;
     capture_run = 1'b1;
     repeat (2) @(negedge clk_free);
     capture_run = 1'b0;
@@ -381,6 +397,11 @@ module scan_capture_tb;
     scan_en = 1'b1;
     #QUIET;
     counting = 1'b0;
+    $display("window capture %0.3f %0.3f ns", window_start, $realtime);
+    for (int n = 0; n < 8; n++) begin
+      $display("u_part%0d.clk: capture rises %0.3f and %0.3f ns after the clk edges", n, clk_latency[n][0],
+               clk_latency[n][1]);
+    end
     for (int n = 0; n < 8; n++) begin
       if (clk_rises[n] != 2 || ring_rises[n] != 0) begin
         report(clock_errors, $sformatf("u_part%0d: %0d clk and %0d ring_clk rises in capture, expected 2 and 0", n,
@@ -406,6 +427,7 @@ module scan_capture_tb;
 
     // UNLOAD
     check_unload(0);
+    window_start = $realtime;
     @(negedge clk_free);
     tested_run = 1'b1;
     repeat (4) @(posedge clk_free);
@@ -417,12 +439,14 @@ module scan_capture_tb;
     for (int shifts = 1; shifts < LONGEST; shifts++) begin
       next_shift(shifts);
       #SAMPLE;
-      check_unload(shifts);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = 1'($urandom);
       end
+      shift_en = shifts < LONGEST - 1;
+      #(READ - SAMPLE);
+      check_unload(shifts);
     end
-    shift_en = 1'b0;
+    $display("window unload %0.3f %0.3f ns", window_start, $realtime);
 
     // VERDICT
     // A capture that changed nothing in a partition would prove nothing

@@ -112,7 +112,10 @@ Open:
   partition's last sign-off run, scaled from the whole bench run to the job,
   counts each SRAM at the specification's 3.0 or 1.5 mW, and takes the
   top's bump pads as 25 um squares (1.341% to 2.364% on VDD for 40 to 1 um
-  pads, t23). The capture check runs without delays. The runs with delays
+  pads, t23). The capture check with routed delays
+  (`make check-scan-capture-delays`) has passed at both corners on r1's
+  databases, but was written after r1, so r1's `make signoff` did not run
+  it. The runs with delays
   list failed timing checks without letting them change a register, and the
   simulator does not apply the wire delays into the partition pins. The
   Liberty views leave out exceptions given with `-through` or `-to`. The
@@ -144,7 +147,8 @@ takes one of the two in a run. Its parts: `make final-partition` and `make final
 level's layout to GDS, with the partition's hand-off views in
 `build/spgemm_partition/views`), `make check-scan-partition`,
 `check-scan-top`, `check-scan-capture`, the shift checks with routed delays
-(`check-scan-partition-delays`, `check-scan-top-delays`), `check-xprop`,
+(`check-scan-partition-delays`, `check-scan-top-delays`), the capture
+check with routed delays (`check-scan-capture-delays`), `check-xprop`,
 `check-flat`, `check-flat-clocks`, `check-stagger`,
 `check-figures-partition`, `check-figures-top`, `check-ir` and
 `check-scan-inert`, each with its `-cases` target of bad inputs. Reports
