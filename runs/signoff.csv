@@ -16,16 +16,16 @@ spgemm_partition,timed_endpoints,38646
 spgemm_partition,wire_length_um,202846
 spgemm_top,bench_cycles,24113
 spgemm_top,bench_merge_steps_per_cycle,7.478
-spgemm_top,cell_area_um2,14261.2
-spgemm_top,core_area_um2,259360
-spgemm_top,die_area_um2,260559
-spgemm_top,excepted_endpoints,806
-spgemm_top,exceptions,28
-spgemm_top,hold_slack_ns,0.00393
+spgemm_top,cell_area_um2,13618.8
+spgemm_top,core_area_um2,260186
+spgemm_top,die_area_um2,261386
+spgemm_top,excepted_endpoints,606
+spgemm_top,exceptions,30
+spgemm_top,hold_slack_ns,0.002588
 spgemm_top,max_delays_ns,1.25
 spgemm_top,period_ns,1.25
-spgemm_top,power_mw,422.994
+spgemm_top,power_mw,423.877
 spgemm_top,setup_slack_ns,0
-spgemm_top,synth_cells,47494
+spgemm_top,synth_cells,49106
 spgemm_top,timed_endpoints,127239
-spgemm_top,wire_length_um,1.89687e+06
+spgemm_top,wire_length_um,1.98261e+06
