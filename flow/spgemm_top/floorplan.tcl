@@ -56,8 +56,16 @@ set growth 1.5
 set spine [expr {max(15.12, $row_height * ceil(($growth * $cell_area / 0.20 - $channel_area) / $spine_width / $row_height))}]
 set column_start [expr {$track * ceil($margin / $track)}]
 set width [expr {4 * $partition_width + 3 * $channel + 2 * $column_start}]
+
+# The die may not outgrow the outline at RTL freeze (260,600 um2), so the
+# spine stops at the last whole row under it, and the density rises a little
+# above 20 % instead.
+set die_area_limit 260600.0
+set spine_limit [expr {$row_height * floor(($die_area_limit / $width - 2 * $partition_height - 2 * $margin) / $row_height + 1e-6)}]
+set spine [expr {min($spine, $spine_limit)}]
+set density [expr {$growth * $cell_area / ($channel_area + $spine_width * $spine)}]
 set height [expr {2 * $partition_height + $spine + 2 * $margin}]
-puts "OUTLINE top cells $cell_area um2, partitions $partition_width x $partition_height um, channels $channel um, spine $spine um, die $width x $height um"
+puts "OUTLINE top cells $cell_area um2, partitions $partition_width x $partition_height um, channels $channel um, spine $spine um (limit $spine_limit), density [format %.1f [expr {100 * $density}]] %, die $width x $height um"
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
