@@ -185,7 +185,7 @@ it passes.
      - The ``shift_clk_out`` port carries the gated ``shift_clk0``, and
        ``scan_in`` and ``scan_out`` are constrained against it.
      - shift-mode timing sign-off of the top
-     - open: in the top's whole sign-off of run r1 (the layout of t26) the slack check passed every item of every mode and corner, shift hold +5.9 ps at SS, +3.8 ps at TT and +2.6 ps at FF, and so did the electrical and crossings checks; its sdc, exceptions, clocks and constrained checks ended in ERROR on a 60-minute time-out of the shift mode's exceptions audit, so the top is not signed off
+     - closed for the timing: in the top's whole sign-off of run r1 with patience 8 (the layout of t26) the slack check passed every item of every mode and corner, shift hold +5.9 ps at SS, +3.8 ps at TT and +2.6 ps at FF, and so did the sdc, exceptions, clocks, constrained, electrical and crossings checks. The run's verdict is SIGNOFF FAIL on the die-area goal alone, so the top is not signed off
    * - S-1
      - The job's semiring was written to a top register only, and nothing
        carried it to the partitions, so every lane ran plus-times.

@@ -12,8 +12,10 @@ from the runs named beside them, and the top is not signed off.
 Outline and pins
 ----------------
 
-The outline is 765.9 x 340.2 um, 260,559 um2 (run t21), within the sign-off
-goal of 260,600 um2 that the outline at RTL freeze set. The partitions
+The outline is 765.9 x 340.2 um, 260,559 um2, within the sign-off goal of
+260,600 um2 that the outline at RTL freeze set. The views of run r1 are
+765.9 x 341.28 um (261,386 um2), four rows of spine taller, which fails
+that goal, and the floorplan now stops the spine at it. The partitions
 stand in two rows of four on either side of a 76.7 um spine, with 9.97 um
 channels between the columns (design specification, Engine outline).
 

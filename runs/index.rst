@@ -426,7 +426,7 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - `t25 and t26 <t25-clean-signoff.rst>`_
    * - r1
      - both
-     - clean `make signoff` of commit 444fbf7: both levels to GDS (the top as t26), own checks; the partition's release run and the top's whole run with --record on its databases
+     - clean `make signoff` of commit 444fbf7: both levels to GDS (the top as t26), own checks; the partition's release run (SIGNOFF PASS) and two whole runs of the top on its databases, the second with patience 8 ending in SIGNOFF FAIL on the die-area goal alone
      - met
      - 0
      - +2.6 (shift, FF, sign-off)

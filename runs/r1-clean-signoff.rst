@@ -151,6 +151,51 @@ against 14,261 recorded), since the top carries 13,700 fewer hold buffers. A
 whole run of the top therefore fails its record check until a run with
 ``--record`` ends, and so would the release run.
 
+Whole run of the top with patience 8
+------------------------------------
+
+The top's whole sign-off ran again on the same databases with patience 8
+and ``--record`` (``signoff run signoff/spgemm_top.toml -j 12 --record``,
+commit d57afdf, sign-off 1.6d), with a CI run, the clock group report and
+the scan capture checks beside it. It ended after 17,936 s (5.0 hours). The nine
+timing sessions ended at 5,955 s. The exceptions audits then ran one at a
+time: shift took 81 minutes, func 39 and capture about 40. IR and routing
+followed. Closing lines:
+
+.. code-block:: text
+
+    PASS  power        4 of 4 items passed, 13685 s
+    PASS  constrained  26 of 26 items passed, 16247 s
+    PASS  clocks       27 of 27 items passed, 16247 s
+    PASS  exceptions   3 of 3 items passed, 16247 s
+    PASS  sdc          30 of 30 items passed, 16249 s
+    PASS  crossings    11 of 11 items passed, 16666 s
+    PASS  grid         7 of 7 items passed, 16977 s
+    PASS  macros       7 of 7 items passed, 17076 s
+    PASS  ir           2 of 2 items passed, 17380 s
+    PASS  routing      6 of 6 items passed, 17936 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 2.6139e+05 (at most 2.606e+05)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL spgemm_top (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check before them passed as in the first run, with the same slack.
+The goal on the throughput passed (7.478 merge steps a cycle against 7.2).
+The die is 765.9 x 341.28 um, 261,386 um2, against the goal of 260,600 um2,
+the outline at RTL freeze. The floorplan derived the spine from the
+synthesized cell area (8,951 um2), and r1's synthesis gives 49,106 cells
+against 47,494 in t21 from the same RTL, so the spine came out at 77.76 um
+against t21's 76.68, four rows taller. No earlier run had reached the goals
+check since the spine grew. The floorplan now stops the spine at the last
+whole row under the goal (commit e3e00af). That gives 765.9 x 340.2 um again,
+at a cell density of 20.2% after the growth allowance against 19.9%. The
+cause of the larger synthesis has not been looked at.
+
+The record of the top in runs/signoff.csv now holds this run's figures, so
+a later whole run compares with r1 (cell area 13,618.8 um2, wire length
+1,982,610 um, power 423.88 mW, worst hold +2.6 ps, 30 exceptions).
+
 Own checks
 ----------
 

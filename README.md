@@ -27,19 +27,19 @@ its databases: the partition's release run, and the top's whole run with
 slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for
 hold, with 5% derates and 40 ps setup uncertainty.
 
-**Release 1.0 has not been made.** The partition is signed off with the release bars on r1's databases. The top is not signed off: its whole run on r1 passed 23 checks, lvs, drc, slack, electrical, crossings, power, IR and routing among them, but its sdc, exceptions, clocks and constrained checks ended in ERROR, because the exceptions audit of shift mode had not ended after the 60 minutes that the sign-off command's default patience gives the top. The patience is now 8. The run had not ended its goals and record checks when this commit was made. Its recorded figures in runs/signoff.csv still come from run t21, and the top's wire length and cell area have since moved by 4.5%, so a release run of the top fails its record check until a whole run with `--record` has ended.
+**Release 1.0 has not been made, and the top is not signed off.** The partition is signed off with the release bars on r1's databases. The top's whole run on r1 with `--record` and patience 8 ended in SIGNOFF FAIL after 17,936 s: 28 checks passed, sdc, exceptions, clocks, constrained, slack, lvs, drc, power, IR and routing among them, and only the goals check failed, on the die area. The top's die is 261,386 um2 (765.9 x 341.28 um), 786 um2 over the goal of 260,600 um2, the outline at RTL freeze. The floorplan had derived the spine from the synthesized cell area, which has grown since run t21 (49,106 cells against 47,494), and this added four rows. The floorplan now stops the spine at the goal (commit e3e00af), which gives 765.9 x 340.2 um again. The top's layout with it (run t27) had passed placement with setup met when this commit was made, but it is not routed or signed off, so release 1.0 needs the top's layout, a whole run with `--record` and a release run. runs/signoff.csv now holds the top's r1 figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS with the release bars (`--release`), 29 checks, the lock included | r1, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | not signed off: 23 checks pass (lvs, drc, slack 54 of 54, electrical, crossings, power 423.9 mW, IR, grid and routing among them); sdc, exceptions, clocks and constrained end in ERROR on a 60-minute time-out of the shift mode audit | r1, sign-off command |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | SIGNOFF FAIL: 28 checks pass (sdc, exceptions, clocks, constrained, lvs, drc, slack 54 of 54, electrical, crossings, power 423.9 mW, IR and routing among them); goals fails on the die area, 261,386 um2 against at most 260,600 | r1, sign-off command (`--record`) |
 | clock, partition | 800 MHz (1.25 ns) | setup +125.7 ps, hold +12.5 ps, all modes and corners | r1, sign-off command |
 | clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +24.0 ps at SS, +13.6 ps at TT and +7.3 ps at FF in func and capture, +5.9, +3.8 and +2.6 ps in shift | r1, sign-off command |
 | setup at the top's flip-flops (lockup latches aside), SS | met | func and capture +35.6 ps, shift +243.0 ps | r1, make report-setup-flops |
 | throughput, plus-times workload | at least 7.2 merge steps a cycle | 7.478 | r1, sign-off bench check |
 | partition cells | 25,000 estimated | 22,274 synthesized | r1, sign-off size check |
-| top cells | 48,000 planned | 47,494 synthesized, 80,260 after layout | r1, sign-off size check, make check-figures-top |
-| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um, 54.2% utilization); 260,559 um2 (765.9 x 340.2 um) | r1, sign-off placement check |
+| top cells | 48,000 planned | 49,106 synthesized (48,605 without buffers and ties), 80,260 after layout | r1, sign-off size check, make check-figures-top |
+| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um, 54.2% utilization); top missed, 261,386 um2 (765.9 x 341.28 um); 260,559 um2 (765.9 x 340.2 um) with the spine stopped at the goal | r1, sign-off placement and goals checks; t27 floorplan |
 | detailed route and DRC | no violation | none in the flow; sign-off drc and lvs pass at both levels | r1 |
 | hold buffers | under 8% of cell area | partition 1.23% (558 cells); top 4.26% (6,839 cells) | r1, make check-figures-* |
 | SLVT share | at most 35% of cells | partition 2.1%, top 14.3% | r1, make check-figures-* |
@@ -74,26 +74,29 @@ Closed:
   VDD. Every own check passes on it, each also seen to fail on a bad input
   (`make check-*-cases`).
 - The partition is signed off with the release bars (r1).
-- The top's layout checks on r1: lvs, drc, routing, grid, macros, power and IR pass, and so do its slack (every mode at SS, TT and FF), electrical and crossings checks.
+- Every check of the top's whole sign-off on r1 but the die-area goal: lvs, drc, routing, grid, macros, power, IR, slack (every mode at SS, TT and FF), electrical, crossings, and the sdc, exceptions, clocks and constrained checks of every mode.
 - Hand-off views of both levels (`make views`): GDS, LEF, Liberty a corner
   (and the top's shift views), netlists with and without physical cells,
   SPEF and each mode's constraints, all read back by `make views-readback`
   on r1's databases (doc/integration.rst).
 
 Open:
-- Release 1.0. It needs a whole run of the top with `--record` that ends,
-  then the top's release run on the same databases; the partition's release
-  run on r1 already passes. In r1 the top's exceptions audit of func took
-  about 40 minutes and that of shift was stopped at the 60-minute
-  time-out, which failed the sdc, exceptions, clocks and constrained
-  checks; the timing sessions and audits run one at a time on this top, so
-  a whole run with patience 8 may take six hours or more.
+- Release 1.0. The top's die area misses its goal on r1 (above). With the
+  floorplan fixed, the top needs its layout to GDS, a whole run with
+  `--record` and then the release run, each on the same databases. With
+  patience 8 the top's whole run took 5.0 hours on r1: the nine timing
+  sessions 1.6 hours, and the exceptions audits of shift, func and capture
+  81, 39 and about 40 minutes, one at a time. The partition's release run
+  on r1 passes, and its layout is not changed by the fix.
 - In r1 the sign-off steps of `make signoff` stopped at once, because the
   release flags given to it (`--release --record`) are not taken together
   by the sign-off command. Each level's sign-off then ran on its own on the
   same databases, and the IR check, which takes the activity of the
   partition's sign-off run, was run again once that run existed. The
   target now takes one flag at a time.
+- The top synthesizes to 49,106 cells on r1 against 47,494 in t21 from the
+  same RTL, and the size table of the design specification still gives
+  t21's count. The cause has not been looked at.
 - The top's clock tree meets 40 ps at SS (27.1 ps) but not at TT (45.8 ps,
   r1), because the routed balance swaps threshold voltages at SS.
 - The largest class of the top's hold buffers is the links from the
