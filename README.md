@@ -27,7 +27,7 @@ its databases: the partition's release run, and the top's whole run with
 slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for
 hold, with 5% derates and 40 ps setup uncertainty.
 
-**Release 1.0 has not been made, and the top is not signed off.** The partition is signed off with the release bars on r1's databases. The top's whole run on r1 with `--record` and patience 8 ended in SIGNOFF FAIL after 17,936 s: 28 checks passed, sdc, exceptions, clocks, constrained, slack, lvs, drc, power, IR and routing among them, and only the goals check failed, on the die area. The top's die is 261,386 um2 (765.9 x 341.28 um), 786 um2 over the goal of 260,600 um2, the outline at RTL freeze. The floorplan had derived the spine from the synthesized cell area, which has grown since run t21 (49,106 cells against 47,494), and this added four rows. The floorplan now stops the spine at the goal (commit e3e00af), which gives 765.9 x 340.2 um again. The top's layout with it (run t27) had passed placement with setup met when this commit was made, but it is not routed or signed off, so release 1.0 needs the top's layout, a whole run with `--record` and a release run. runs/signoff.csv now holds the top's r1 figures.
+**Release 1.0 has not been made, and the top is not signed off.** The partition is signed off with the release bars on r1's databases. The top's whole run on r1 with `--record` and patience 8 ended in SIGNOFF FAIL after 17,936 s: 28 checks passed, sdc, exceptions, clocks, constrained, slack, lvs, drc, power, IR and routing among them, and only the goals check failed, on the die area. The top's die is 261,386 um2 (765.9 x 341.28 um), 786 um2 over the goal of 260,600 um2, the outline at RTL freeze. The floorplan had derived the spine from the synthesized cell area, which has grown since run t21 (49,106 cells against 47,494), and this added four rows. The floorplan now stops the spine at the goal (commit e3e00af), which gives 765.9 x 340.2 um again. The top's layout with it (run t27) had routed with no overflow and no violation and was in its ECO stages when this commit was made, so it has no final figures and no sign-off yet, so release 1.0 needs the top's layout, a whole run with `--record` and a release run. runs/signoff.csv now holds the top's r1 figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
