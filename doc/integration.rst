@@ -168,9 +168,9 @@ clock arrival at the engine's port registers. Every minimum delay outside is
      - static
      - static
 
-The mean ``clk`` arrival at the top's registers is 622.3 ps after the pin
-(run t18). A subordinate whose clock arrives earlier or later than that loses
-the difference from its own side of the budget.
+The budgets count from the mean ``clk`` arrival at the top's registers that
+the clock table gives. A subordinate whose clock arrives earlier or later
+than that loses the difference from its own side of the budget.
 
 Test
 ----
@@ -264,7 +264,7 @@ signed off at the slow corner, 0.63 V.
      - r1
    * - power, sign-off, one partition
      - 51.9 mW
-     - p7
+     - r1
    * - current at 1.25 times power, 0.7 V
      - 757 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
      - r1, derived from the power
@@ -307,7 +307,7 @@ IDs. It expects from the subordinate:
 * Tolerance of ``axi_rready`` held low. The engine stops the R channel while
   the transmitter queue for the head beat is full.
 * Acceptance of AW without waiting for W. A write's W beat comes in the same
-  cycle as its AW or later.
+  cycle as its AW.
 * SLVERR or DECERR for a failed transfer. The job still completes and reports
   the first errored address.
 

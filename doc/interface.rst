@@ -31,7 +31,7 @@ and an element array. Row ``r`` holds elements ``ptr[r]`` to ``ptr[r+1]-1``.
   in any order, and a repeated column index gives a repeated pass.
 * The mask is structural: mask values are ignored.
 * Every base address must be 64-byte aligned. Bits 5:0 of a base register
-  are ignored.
+  are ignored by the engine, and read back as written.
 
 Result
 ~~~~~~
@@ -202,7 +202,8 @@ The port has 512-bit data, 40-bit addresses and 6-bit IDs. Its signals are
   in whole elements for C data and one 32-bit word for a row length.
 * A response of SLVERR or DECERR on R or B sets ``STATUS.error``, and the
   address of the first such transaction of the job is held in ``ERR_ADDR``.
-  The job still completes.
+  If both arrive in the same cycle, the read's address is held. The job
+  still completes.
 * Data from an errored R beat is never used as a pointer, a length or an
   element. A row whose A or M pointers came from an errored beat, or whose
   pointer pair decreases, is empty: its fibers are not fetched, no C element
@@ -227,13 +228,16 @@ bit 0 set. The engine processes rows ``ROW_FIRST`` to
 ``ROW_FIRST+ROW_COUNT-1`` and writes the C elements and row length of every
 one of them. Rows are handed to lanes in increasing order as lanes become
 free, so the order of writes between rows is free, and so is the order of
-writes within a row. ``STATUS.done`` is set once every write of the job has
+writes within a row. ``ROW_FIRST + ROW_COUNT`` must not exceed 2^32, so row
+0xFFFFFFFF is the last row that a job can name. ``STATUS.done`` is set once every write of the job has
 received its B response. A row with an empty mask row or an empty A row has
 length 0 and writes no element.
 
 A mask row longer than 256 entries is processed in column tiles of 256 mask
 entries (the last one shorter), and an A row longer than 256 entries in
-segments of 256. The result does not depend on the tiling.
+segments of 256. The result does not depend on the tiling. Tiles count
+positions in the mask row, so a tile that loses entries to an errored beat
+is shorter.
 
 Top station registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,15 +323,16 @@ All registers are 32 bits and live in the core domain. RW registers reset to
    * - 0x1B
      - ``ROWS_DONE``
      - RO
-     - rows whose length has been written in this job
+     - rows whose length write the engine has queued in this job
 
 The ``_HI`` registers hold 8 bits. Writing ``CONTROL`` bit 0 while not busy
 clears ``done``, ``error``, ``ERR_ADDR``, ``CYCLES`` and ``ROWS_DONE`` and
 sets ``busy``. While busy, a write to ``CONTROL`` or to any RW register is
 discarded, so a running job always sees the registers it started with.
 ``CYCLES`` counts every cycle from the one after the start write takes
-effect until the one in which done is set. A job with ``ROW_COUNT = 0`` sets
-done at once.
+effect until the one in which done is set. While busy it reads the cycles
+counted so far. A job with ``ROW_COUNT = 0`` sets done at once, with
+``CYCLES`` = 1.
 
 Partition station registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +358,7 @@ domain.
    * - 0x02
      - ``STEPS1``
      - RW
-     - lane 1 merge steps, 0 with one lane
+     - lane 1 merge steps, 0 with one lane, and writes are ignored
    * - 0x03
      - ``LANES``
      - RO
@@ -365,7 +370,7 @@ domain.
    * - 0x05
      - ``ROWS1``
      - RW
-     - rows finished by lane 1
+     - rows finished by lane 1, 0 with one lane, and writes are ignored
 
 A merge step is a cycle in which the lane's merge takes one of five
 decisions on the heads of the mask tile, the product stream (the current B
@@ -431,7 +436,9 @@ present when ``valid`` is 1.
 
 The ring passes the top station first, then ``u_part0`` to ``u_part7``, and
 then leaves at ``ring_out``. Every station registers the flit and passes it
-on one ``ring_clk`` cycle later.
+on one ``ring_clk`` cycle later. A flit that passes every station reaches
+``ring_out`` ten ``ring_clk`` cycles after ``ring_in``, nine stations and the
+top's output register.
 
 * A request with ``hop`` 0 is taken by the station. The station performs the
   access, then sends a response in the request's place with the same
@@ -440,7 +447,9 @@ on one ``ring_clk`` cycle later.
   Responses pass unchanged.
 * A core-domain access crosses by a request and acknowledge handshake behind
   synchronizers, so a station answers a few ``clk`` and ``ring_clk`` cycles
-  after it took the request. While it waits it passes other flits on.
+  after it took the request. While it waits it passes other flits on. On an
+  idle ring the response of any station reaches ``ring_out`` at most 16
+  ``ring_clk`` cycles after the request was given at ``ring_in``.
 * If a flit to pass and a response to send meet in one cycle, the flit goes
   first and the response follows in the next free cycle.
 * A station takes one request at a time. A request addressed to a station
@@ -464,7 +473,9 @@ Resets
        merge-step counters; outstanding AXI transactions are abandoned (the
        subordinate is in the same reset domain)
      - the ring stations' own state; a ring access waiting on the core
-       completes once the core is out of reset
+       completes once the core is out of reset; a ring write that meets the
+       reset leaves its register at the written value or at its reset
+       value, and the response is sent
    * - ``ring_rst_n`` alone
      - every ring-domain register: flits on the ring and a waiting access
        are lost
@@ -474,8 +485,11 @@ Each level synchronizes each reset with a two-flop synchronizer per domain,
 and all core logic uses a synchronous reset. No port accepts a transfer
 while the logic behind it is in reset: during reset and until the
 synchronizer has released, the AXI valids and readies are low, ring flits at
-``ring_in`` are ignored and ``ring_out_valid`` is low. A request given in the
-first cycle after a reset ends is taken normally. After ``rst_n`` rises, an
+``ring_in`` are ignored and ``ring_out_valid`` is low. The first transfer is
+taken at the third edge of the port's clock after its reset pin rises: ring
+flits at ``ring_in`` are ignored at the first two ``ring_clk`` edges after
+``ring_rst_n`` rises and taken from the third, and a partition's down link
+likewise after ``rst_n``. After ``rst_n`` rises, an
 AXI response may arrive in the first cycle, and is ignored because no
 transaction is outstanding.
 
@@ -556,7 +570,8 @@ and element 1 in ``dn_data[127:64]``.
      - kind
      - 1 mask tile, 2 mask tile that is the last of its row, 3 A segment,
        4 A segment that is the last of its tile, 5 B row, 6 job
-       configuration; 0 and 7 are dropped
+       configuration; 0 and 7 are dropped, and return their receive buffer
+       credit
    * - 3
      - lane
      - destination lane, 0 with one lane
