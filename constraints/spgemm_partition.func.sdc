@@ -19,8 +19,10 @@ set_case_analysis 0 [get_ports scan_en]
 # CORE AND RING CROSSINGS
 # The ring station passes requests to the core by a request and acknowledge
 # handshake behind two-flop synchronizers, and the held request fields and the
-# read data stay still while the other side samples them. Every path between
-# the two domains is therefore bounded to one core period, and has no hold check.
+# read data stay still while the other side samples them. A core reset clears
+# neither the acknowledge nor the read data, so this holds across it too.
+# Every path between the two domains is therefore bounded to one core period,
+# and has no hold check.
 set ring_registers [all_registers -clock ring_clk]
 set core_registers [all_registers -clock clk]
 set_max_delay 1250 -ignore_clock_latency -from $ring_registers -to $core_registers

@@ -17,9 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 # CORE AND RING CROSSINGS
 # The top's ring station passes requests to the core by a request and
 # acknowledge handshake behind two-flop synchronizers, and the held request
-# fields and the read data stay still while the other side samples them.
-# Every path between the two domains is therefore bounded to one core period,
-# and has no hold check.
+# fields and the read data stay still while the other side samples them. A
+# core reset clears neither the acknowledge nor the read data, so this holds
+# across it too. Every path between the two domains is therefore bounded to
+# one core period, and has no hold check.
 # The partitions count as registers of both clocks, but their ring and link
 # pins never cross domains at the top, so they stay out of these bounds.
 set ring_registers [get_cells [all_registers -clock ring_clk] -filter {ref_name != spgemm_partition}]

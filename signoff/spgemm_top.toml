@@ -101,7 +101,8 @@ reason = "raw resets from the pins, synchronized in a two-flop wrapper per domai
 
 # Register access from the ring is a four-phase handshake: the request and
 # its acknowledge each cross in a two-flop synchronizer, and the address,
-# write data and read data are held stable while they are sampled.
+# write data and read data are held stable while they are sampled. A core
+# reset clears neither the acknowledge nor the read data.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_station.ack", "u_station.request"]
@@ -117,7 +118,7 @@ reason = "request fields held from the request until the acknowledge, sampled on
 scheme = "qualified"
 from = ["u_station.read_hold"]
 to = ["u_station.response_data"]
-reason = "read data held from the acknowledge until the next request, sampled once the synchronized acknowledge is seen"
+reason = "read data held from the acknowledge until the next request, through a core reset too, sampled once the synchronized acknowledge is seen"
 
 # Chain 3 of every partition ends on its ring_clk registers. The exit latch
 # is read only by the next scan input, which matters in shift mode alone,

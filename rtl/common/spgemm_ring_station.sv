@@ -132,15 +132,22 @@ module spgemm_ring_station (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured <= 1'b0;
-      ack <= 1'b0;
-      read_hold <= 32'd0;
     end else if (capture) begin
       captured <= 1'b1;
     end else if (captured) begin
       captured <= 1'b0;
+    end
+  end
+
+  // ack and read_hold take no core reset, so that an access already made is
+  // answered with its data across a core reset, and ack falls only once the
+  // ring side has dropped the request. An access not yet made waits for the
+  // end of the reset.
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
       ack <= 1'b1;
       read_hold <= reg_rdata;
-    end else if (!request_core && ack) begin
+    end else if (!request_core) begin
       ack <= 1'b0;
     end
   end

@@ -13,7 +13,7 @@ module spgemm_read_issue
   // SEQUENCER POINTERS
   input  logic              seq_valid,
   input  logic              seq_is_m,
-  input  logic [27:0]       seq_offset,
+  input  logic [OFFSET_W-1:0] seq_offset,
   output logic              seq_take,
 
   // B ROW POINTERS
@@ -282,7 +282,7 @@ module spgemm_read_issue
     end else if (seq_take) begin
       issue_type <= seq_is_m ? READ_PTR_M : READ_PTR_A;
       issue_lanes <= '0;
-      issue_offset <= {1'b0, seq_offset};
+      issue_offset <= seq_offset;
     end else if (bptr_take) begin
       issue_type <= READ_PTR_B;
       issue_lanes <= LANE_COUNT'({bptr_has_hi, bptr_has_lo, bptr_fetch});

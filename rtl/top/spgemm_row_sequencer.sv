@@ -14,7 +14,7 @@ module spgemm_row_sequencer
   // POINTER READS
   output logic         read_valid,
   output logic         read_is_m,
-  output logic [27:0]  read_offset,   // pointer beat
+  output logic [OFFSET_W-1:0] read_offset,   // pointer beat
   input  logic         read_take,
   input  logic         return_a,
   input  logic         return_m,
@@ -45,7 +45,7 @@ module spgemm_row_sequencer
   logic [1:0]   state;
   logic [31:0]  row;
   logic [31:0]  rows_left;
-  logic [31:0]  index;         // pointer index wanted
+  logic [32:0]  index;         // pointer index wanted, 2^32 for the end of row 0xFFFFFFFF
   logic [31:0]  a_prev;
   logic [31:0]  m_prev;
   logic         a_prev_error;
@@ -57,12 +57,12 @@ module spgemm_row_sequencer
 
   // One-beat pointer caches
   logic         a_cache_valid;
-  logic [27:0]  a_cache_beat;
+  logic [OFFSET_W-1:0] a_cache_beat;
   logic [511:0] a_cache_data_n;  // complement, to save an inverter a bit
   logic         a_cache_error;
   logic         a_pending;
   logic         m_cache_valid;
-  logic [27:0]  m_cache_beat;
+  logic [OFFSET_W-1:0] m_cache_beat;
   logic [511:0] m_cache_data_n;
   logic         m_cache_error;
   logic         m_pending;
@@ -84,8 +84,8 @@ module spgemm_row_sequencer
   logic         m_cache_clk;
 
   // CACHE LOOKUP
-  assign a_hit = a_cache_valid & (a_cache_beat == index[31:4]);
-  assign m_hit = m_cache_valid & (m_cache_beat == index[31:4]);
+  assign a_hit = a_cache_valid & (a_cache_beat == index[32:4]);
+  assign m_hit = m_cache_valid & (m_cache_beat == index[32:4]);
   assign a_word = ~a_cache_data_n[{index[3:0], 5'd0} +: 32];
   assign m_word = ~m_cache_data_n[{index[3:0], 5'd0} +: 32];
   assign fetching = (state == STATE_FIRST) | (state == STATE_NEXT);
@@ -94,16 +94,16 @@ module spgemm_row_sequencer
   // A miss asks for the beat holding the wanted pointer; A goes first.
   assign read_valid = fetching & ((~a_hit & ~a_pending) | (~m_hit & ~m_pending));
   assign read_is_m = a_hit | a_pending;
-  assign read_offset = index[31:4];
+  assign read_offset = index[32:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_cache_valid <= 1'b0;
-      a_cache_beat <= 28'd0;
+      a_cache_beat <= '0;
       a_cache_error <= 1'b0;
       a_pending <= 1'b0;
       m_cache_valid <= 1'b0;
-      m_cache_beat <= 28'd0;
+      m_cache_beat <= '0;
       m_cache_error <= 1'b0;
       m_pending <= 1'b0;
     end else if (start) begin
@@ -113,12 +113,12 @@ module spgemm_row_sequencer
       if (read_take && !read_is_m) begin
         a_pending <= 1'b1;
         a_cache_valid <= 1'b0;
-        a_cache_beat <= index[31:4];
+        a_cache_beat <= index[32:4];
       end
       if (read_take && read_is_m) begin
         m_pending <= 1'b1;
         m_cache_valid <= 1'b0;
-        m_cache_beat <= index[31:4];
+        m_cache_beat <= index[32:4];
       end
       if (return_a) begin
         a_pending <= 1'b0;
@@ -197,7 +197,7 @@ module spgemm_row_sequencer
       state <= STATE_IDLE;
       row <= 32'd0;
       rows_left <= 32'd0;
-      index <= 32'd0;
+      index <= '0;
       a_prev <= 32'd0;
       m_prev <= 32'd0;
       a_prev_error <= 1'b0;
@@ -214,7 +214,7 @@ module spgemm_row_sequencer
             state <= STATE_FIRST;
             row <= row_first;
             rows_left <= row_count;
-            index <= row_first;
+            index <= {1'b0, row_first};
           end
         end
         STATE_FIRST: begin
@@ -223,7 +223,7 @@ module spgemm_row_sequencer
             m_prev <= m_word;
             a_prev_error <= a_cache_error;
             m_prev_error <= m_cache_error;
-            index <= index + 32'd1;
+            index <= index + 33'd1;
             state <= STATE_NEXT;
           end
         end
@@ -244,7 +244,7 @@ module spgemm_row_sequencer
             m_prev_error <= m_next_error;
             row <= row + 32'd1;
             rows_left <= rows_left - 32'd1;
-            index <= index + 32'd1;
+            index <= index + 33'd1;
             state <= (rows_left == 32'd1) ? STATE_IDLE : STATE_NEXT;
           end
           if (assign_valid) begin

@@ -119,7 +119,7 @@ module spgemm_top
   // ROW SEQUENCE
   logic                seq_read_valid;
   logic                seq_read_is_m;
-  logic [27:0]         seq_read_offset;
+  logic [OFFSET_W-1:0] seq_read_offset;
   logic                seq_read_take;
   logic [LANE_COUNT-1:0]       lane_free;
   logic [LANE_COUNT-1:0]       lane_idle;
