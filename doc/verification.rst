@@ -22,8 +22,8 @@ Runs
      - contents
      - levels
    * - workload
-     - sustained full-rate plus-times job, prints the throughput figure, and
-       checks the lanes' STEPS and ROWS counters
+     - the sustained plus-times job (see Throughput), its figure, and the
+       lanes' STEPS and ROWS counters
      - both
    * - registers
      - every ring register of both levels with bit patterns, read-only and
@@ -42,7 +42,8 @@ Runs
      - empty mask, A and B rows
      - top
    * - broadcast
-     - one B row needed by all lanes, a slow sharer
+     - one B row needed by all lanes, a slow sharer, and the job of short
+       passes (see Throughput)
      - top
    * - random, two seeds
      - random jobs with random AXI latency and backpressure on every channel
@@ -54,7 +55,8 @@ Runs
      - both
    * - core_reset
      - a core reset alone in mid-traffic, counters after it, an access in the
-       first cycle after the reset ends
+       first cycle after the reset ends, and reads of ID at all nine stations
+       with the reset falling at every ``clk`` offset across their handshake
      - both
    * - ring_reset
      - a ring reset alone in mid-traffic, an access in the first cycle after
@@ -62,7 +64,8 @@ Runs
      - both
    * - directed
      - the cases of the design review and of the protocol models'
-       counterexamples
+       counterexamples, and a job of the last five rows of the 32-bit row
+       range
      - top
    * - shift
      - shift mode through every column: a stream of ring flits loaded at
@@ -84,7 +87,45 @@ run expects the ring. It counts for the mutant and coverage checks, but not
 in the gate-level runs or at a release.
 
 Every array of a job gets a 256 MB region of its own at a random place in
-the 40-bit address space, so every address bit takes both values.
+the 40-bit address space, so every address bit takes both values. The job of
+the last rows (``ROW_FIRST`` = 0xFFFFFFFB, ``ROW_COUNT`` = 5) has sparse
+pointer and length arrays. Only the entries of its rows, and pointer 2^32,
+are placed, in a region of their own 16 GB above the array's base, and the
+run checks that pointer 2^32 is read at ``A_PTR + 0x4_0000_0000`` and
+``M_PTR + 0x4_0000_0000``.
+
+In the core reset sweep the nine reads of ID go out in falling hop order,
+one ring cycle apart, so that every station takes its read at the same
+``ring_clk`` edge. ``rst_n`` then falls 2 to 31 ``clk`` cycles after that
+edge and stays low for 3 to 12 cycles, and every response must carry its
+station's ID. The bench keeps ``ring_clk`` at one phase to ``clk`` (10 ns
+is exactly eight core cycles), so the sweep covers every ``clk`` offset but
+only that phase. It does not check that an access is made only once: a read
+of ID made again after the reset returns the right data, and a repeated
+write leaves nothing at the ports that the reset has not cleared.
+
+Throughput
+----------
+
+The workload run is one sustained plus-times job, whose figure the sign-off
+goal judges against 7.2 merge steps a cycle:
+
+* 48 rows, mask rows of 236 to 244 entries and B rows of 28 to 36 elements
+  out of 512 columns, 12 A elements a row over 256 B rows, so b <= m;
+* every array packed, so rows start at any element offset of a beat;
+* every AXI ready high, each read answered 80 cycles (100 ns) after its AR
+  and each write 80 cycles after it is accepted.
+
+It prints the job's throughput figure as ``FIGURE merge_steps_per_cycle``
+and its ``CYCLES`` as ``FIGURE cycles``, and gives the activity for power.
+
+The broadcast run ends with a job of short passes, about 170 steps each, at
+the same latencies: 128 rows, mask rows of 120 to 136 entries and B rows of
+24 to 40 elements out of 1024 columns, 10 to 14 A elements a row over 4096
+B rows. It prints its figure as ``FIGURE short_pass_steps_per_cycle`` and
+fails the run below 0.9 merge steps a lane a cycle, 7.2 with one lane. It
+stays out of the workload run, so that the partition's own runs and the
+power activity do not depend on it.
 
 Mutants
 -------

@@ -364,7 +364,7 @@ package spgemm_ref_pkg;
     static function bit pointer_pair(memory mem, addr_t ptr_base, bit [31:0] row,
                                      output bit [31:0] first, output bit [31:0] last);
       addr_t at0 = ptr_base + addr_t'({row, 2'b00});
-      addr_t at1 = ptr_base + addr_t'({row + 32'd1, 2'b00});
+      addr_t at1 = at0 + addr_t'(4);
       first = mem.read32(at0);
       last = mem.read32(at1);
       if (mem.is_error(at0) || mem.is_error(at1))

@@ -315,8 +315,9 @@ module spgemm_tb;
     u_memory.read_allowed = res.read_allowed;
     u_memory.write_allowed.delete();
     for (int r = 0; r < int'(j.row_count); r++) begin
-      int i = int'(j.row_first) + r;
-      addr_t len_at = j.c_len + addr_t'(4 * i);
+      bit [31:0] row = j.row_first + 32'(r);
+      int i = int'(row);
+      addr_t len_at = j.c_len + addr_t'({row, 2'b00});
       u_memory.write_allowed[len_at[39:2]] = 1'b1;
       for (int n = 0; n < res.row_elems[i].size(); n++) begin
         addr_t at = j.c_elem + addr_t'(8 * (longint'(res.row_offset[i]) + n));
@@ -379,18 +380,19 @@ module spgemm_tb;
 
     // rows
     for (int r = 0; r < int'(j.row_count); r++) begin
-      int i = int'(j.row_first) + r;
-      addr_t len_at = j.c_len + addr_t'(4 * i);
+      bit [31:0] row = j.row_first + 32'(r);
+      int i = int'(row);
+      addr_t len_at = j.c_len + addr_t'({row, 2'b00});
       int want = res.row_elems[i].size();
       bit [31:0] got_len = mem.read32(len_at);
       if (!u_memory.word_writes.exists(len_at[39:2])) begin
-        fail($sformatf("%s: row %0d length never written (expected %0d)", t.name, i, want));
+        fail($sformatf("%s: row %0d length never written (expected %0d)", t.name, row, want));
         mismatches++;
         continue;
       end
       if (got_len != want) begin
         mismatches++;
-        fail($sformatf("%s: row %0d length %0d, expected %0d", t.name, i, got_len, want));
+        fail($sformatf("%s: row %0d length %0d, expected %0d", t.name, row, got_len, want));
       end
       for (int n = 0; n < want; n++) begin
         addr_t at = j.c_elem + addr_t'(8 * (longint'(res.row_offset[i]) + n));
@@ -399,13 +401,13 @@ module spgemm_tb;
         if (!u_memory.word_writes.exists(at[39:2]) || !u_memory.word_writes.exists(at[39:2] + 1)) begin
           mismatches++;
           if (mismatches < 12)
-            fail($sformatf("%s: row %0d element %0d not written (expected column %0d value %08h)", t.name, i,
+            fail($sformatf("%s: row %0d element %0d not written (expected column %0d value %08h)", t.name, row,
                            n, expected[31:0], expected[63:32]));
         end else if (got != expected) begin
           mismatches++;
           if (mismatches < 12)
             fail($sformatf("%s: row %0d element %0d is column %0d value %08h, expected column %0d value %08h",
-                           t.name, i, n, got[31:0], got[63:32], expected[31:0], expected[63:32]));
+                           t.name, row, n, got[31:0], got[63:32], expected[31:0], expected[63:32]));
         end
       end
     end
@@ -528,12 +530,17 @@ module spgemm_tb;
     bit [31:0] rows_sum;
 
     void'($value$plusargs("rows_per_lane=%d", rows_per_lane));
-    u_memory.latency_min = 30;
+    // reads and write responses after 100 ns
+    u_memory.latency_min = 80;
     u_memory.latency_max = 80;
+    u_memory.b_delay = 80;
     void'($value$plusargs("latency_min=%d", u_memory.latency_min));
     void'($value$plusargs("latency_max=%d", u_memory.latency_max));
-    s = '{rows: 16 * rows_per_lane, b_rows: 256, columns: 512, mask_min: 240, mask_max: 240,
-          a_min: 12, a_max: 12, b_min: 32, b_max: 32, empty_pct: 0, outside_pct: 0,
+
+    // Row lengths vary around 240 and 32, so that packed rows start at every
+    // element offset of a beat, as in the rows of a real matrix.
+    s = '{rows: 16 * rows_per_lane, b_rows: 256, columns: 512, mask_min: 236, mask_max: 244,
+          a_min: 12, a_max: 12, b_min: 28, b_max: 36, empty_pct: 0, outside_pct: 0,
           repeat_pct: 0, special_pct: 0};
     t = generator::random_case("workload", random, 2'd0, s);
     t.check_steps = 1'b1;
@@ -554,6 +561,43 @@ module spgemm_tb;
              u_memory.r_stall_cycles, u_memory.max_reads_outstanding, u_memory.max_writes_outstanding);
     $display("FIGURE merge_steps_per_cycle %0.3f", figure);
     $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // SHORT PASSES OVER MANY B ROWS
+  // Passes of about 170 steps, B rows rarely shared, and the latencies of the
+  // sustained workload. The lanes must still make 90% of a merge step a
+  // cycle.
+  task automatic test_short_passes();
+    test_case t;
+    shape_t s;
+    bit [31:0] cycles;
+    bit [31:0] steps_before[16];
+    longint unsigned total = 0;
+    real figure;
+    real bound = 0.9 * 8 * lanes;
+
+    u_memory.latency_min = 80;
+    u_memory.latency_max = 80;
+    u_memory.b_delay = 80;
+    s = '{rows: 128, b_rows: 4096, columns: 1024, mask_min: 120, mask_max: 136,
+          a_min: 10, a_max: 14, b_min: 24, b_max: 40, empty_pct: 0, outside_pct: 0,
+          repeat_pct: 0, special_pct: 0};
+    t = generator::random_case("short passes", random, 2'd0, s);
+    t.place_all(mem, lay, random);
+    read_steps();
+    steps_before = steps;
+    run_case(t, cycles);
+    read_steps();
+    foreach (steps[i]) begin
+      bit [31:0] lane_steps = steps[i] - steps_before[i];
+      total += lane_steps;
+    end
+    figure = (cycles == 0) ? 0.0 : real'(total) / real'(cycles);
+    $display("short passes: R stalled %0d cycles, at most %0d reads and %0d writes outstanding",
+             u_memory.r_stall_cycles, u_memory.max_reads_outstanding, u_memory.max_writes_outstanding);
+    $display("FIGURE short_pass_steps_per_cycle %0.3f", figure);
+    if (figure < bound)
+      fail($sformatf("short passes: %0.3f merge steps a cycle, below %0.1f", figure, bound));
   endtask
 
   // REGISTERS OF THE RING
@@ -1329,6 +1373,55 @@ module spgemm_tb;
     run_simple(t);
   endtask
 
+  // ID READS ACROSS A CORE RESET
+  // Reads of ID go out in falling hop order one ring cycle apart, so that
+  // all nine stations take theirs at the same ring_clk edge. The core reset
+  // then falls at the given clk offset from that edge.
+  task automatic ids_across_reset(int offset, int low_cycles);
+    int top_answers = 0;
+    int partition_answers = 0;
+    bit found;
+    bit [31:0] data;
+    bit [31:0] wrong = '0;
+
+    u_ring.flush_seen();
+    for (int hop = 8; hop >= 0; hop--) begin
+      @(negedge ring_clk);
+      u_ring.drive(1'b1, 2'd0, 4'(hop), 8'h00, 32'd0);
+    end
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        u_ring.drive(1'b0, '0, '0, '0, '0);
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset(low_cycles);
+      end
+    join
+
+    for (int n = 0; n < 9; n++) begin
+      u_ring.expect_flit(2'd2, 8'h00, 60, found, data);
+      if (!found)
+        break;
+      if (data == TOP_ID)
+        top_answers++;
+      else if (data == PART_ID)
+        partition_answers++;
+      else if (wrong == 0)
+        wrong = data;
+    end
+    if (top_answers != 1 || partition_answers != 8)
+      fail($sformatf("core reset: rst_n low from clk %0d for %0d cycles, %0d of 1 top and %0d of 8 partition IDs read, other data %08h",
+                     offset, low_cycles, top_answers, partition_answers, wrong));
+    repeat (4) @(posedge ring_clk);
+    if (u_ring.seen.size() != 0)
+      fail($sformatf("core reset: %0d extra flits after the ID reads, first kind %0d hop %0d", u_ring.seen.size(),
+                     u_ring.seen[0].kind, u_ring.seen[0].hop));
+    u_ring.flush_seen();
+  endtask
+
   // CORE RESET ALONE
   task automatic test_core_reset();
     test_case t;
@@ -1421,6 +1514,12 @@ module spgemm_tb;
       repeat (5) @(posedge clk);
     end
     u_memory.stray_response = 1'b0;
+
+    // The offsets span the handshake: the core makes the access about 9 clk
+    // cycles after the stations take the reads, and the ring side takes the
+    // data about 12 cycles after that.
+    for (int offset = 2; offset <= 31; offset++)
+      ids_across_reset(offset, 3 + offset % 10);
 
     // the job again, from the start
     t.name = "after core reset";
@@ -1614,6 +1713,28 @@ module spgemm_tb;
     t.check_steps = 1'b1;
     t.place_all(mem, lay, random);
     run_simple(t);
+
+    // the last rows of the row range, so that the end pointer of row
+    // FFFFFFFF is pointer 2^32, 16 GB above the base of its array
+    t = new("last rows", 2'd0);
+    for (int k = 0; k < 16; k++)
+      t.b.add_row(generator::random_row(random, random.range(8, 24), 256, 2'd0, 0));
+    for (int i = 0; i < 5; i++) begin
+      elem_q arow;
+      int a_count = random.range(2, 6);
+      for (int n = 0; n < a_count; n++)
+        arow.push_back(element(random.range(0, 15), generator::random_value(random, 2'd0, 0)));
+      t.m.add_row(generator::random_row(random, random.range(60, 120), 256, 2'd0, 0));
+      t.a.add_row(arow);
+    end
+    t.place_from(mem, lay, random, 32'hFFFF_FFFB);
+    run_simple(t);
+    begin
+      addr_t end_pointers[2] = '{t.j.a_ptr + 40'h4_0000_0000, t.j.m_ptr + 40'h4_0000_0000};
+      foreach (end_pointers[n])
+        if (!u_memory.line_reads.exists(end_pointers[n][39:6]))
+          fail($sformatf("last rows: pointer 2^32 at %010h never read", end_pointers[n]));
+    end
   endtask
 
   // SHIFT MODE THROUGH THE COLUMNS
@@ -1861,6 +1982,7 @@ module spgemm_tb;
     wait (test_go);
     if (test_name == "broadcast") begin
       test_broadcast();
+      test_short_passes();
       test_finished = 1'b1;
     end
   end

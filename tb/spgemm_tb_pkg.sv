@@ -22,6 +22,16 @@ package spgemm_tb_pkg;
       used[region] = 1'b1;
       return {region, 28'(64 * random.range(0, lines))};
     endfunction
+
+    // Base of a sparse array whose used bytes, offset to offset+bytes-1, get
+    // a region of their own, so that the offset may lie far beyond 256 MB.
+    function addr_t allocate_sparse(longint unsigned offset, longint unsigned bytes, rng random);
+      addr_t used_at;
+      do
+        used_at = allocate(bytes + 64, random);
+      while (used_at < offset + 64);
+      return used_at - addr_t'(offset & ~64'd63);
+    endfunction
   endclass
 
   // ONE JOB WITH ITS MATRICES
@@ -65,12 +75,32 @@ package spgemm_tb_pkg;
       place(mem, lay, random, 0, m.rows.size());
     endfunction
 
+    // all rows of A and M as job rows first and on, all of B
+    function void place_from(memory mem, layout lay, rng random, bit [31:0] first);
+      longint unsigned offset = 4 * longint'(first);
+      int unsigned mask_elements = m.elements();
+      j.row_first = first;
+      j.row_count = m.rows.size();
+      j.b_rows = b.rows.size();
+      j.a_ptr = lay.allocate_sparse(offset, 4 * (a.rows.size() + 1), random);
+      j.a_elem = lay.allocate(8 * a.elements() + 8, random);
+      j.m_ptr = lay.allocate_sparse(offset, 4 * (m.rows.size() + 1), random);
+      j.m_elem = lay.allocate(8 * mask_elements + 8, random);
+      j.b_ptr = lay.allocate(4 * (b.rows.size() + 1), random);
+      j.b_elem = lay.allocate(8 * b.elements() + 128, random);
+      j.c_elem = lay.allocate(8 * mask_elements + 8, random);
+      j.c_len = lay.allocate_sparse(offset, 4 * m.rows.size() + 4, random);
+      a.place(mem, j.a_ptr + addr_t'(offset), j.a_elem);
+      m.place(mem, j.m_ptr + addr_t'(offset), j.m_elem);
+      b.place(mem, j.b_ptr, j.b_elem);
+    endfunction
+
     // merge steps that a lane would need, counting every head of every pass
     function longint unsigned work(output longint unsigned longest_row);
       longint unsigned total = 0;
       longest_row = 0;
       for (int r = 0; r < int'(j.row_count); r++) begin
-        int i = int'(j.row_first) + r;
+        longint i = longint'(j.row_first) + r;
         longint unsigned row_work = 0;
         if (i >= m.rows.size() || i >= a.rows.size())
           continue;
