@@ -1,5 +1,7 @@
-// Register slice of the AXI write address, data and response channels.
-module spgemm_axi_write_slice (
+// AXI write slice: address, strobe and response registers, with the W data held in the writer's beats.
+module spgemm_axi_write_slice
+  import spgemm_top_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,8 +10,11 @@ module spgemm_axi_write_slice (
   input  logic         write_valid,
   output logic         write_ready,
   input  logic [33:0]  write_addr,       // beat address
-  input  logic [127:0] write_data,       // repeated over the four quarters of the bus
   input  logic [15:0]  write_words,      // strobe of each 32-bit word
+  input  logic [WRITE_BEATS-1:0] write_beat,   // writer's beat that holds the data, one-hot
+  input  logic [WRITE_BEATS-1:0][511:0] beat_data,
+  output logic         write_done,       // head write has gone out on AW and W
+  output logic [WRITE_BEATS-1:0] write_done_beat,
 
   // RESPONSES TO THE RESULT WRITER
   output logic         response_valid,
@@ -40,7 +45,8 @@ module spgemm_axi_write_slice (
   logic                    complete;
   logic [1:0]              count_next;
   logic [DEPTH-1:0][33:0]  entry_addr;
-  logic [DEPTH-1:0][127:0] entry_data;
+  logic [DEPTH-1:0][WRITE_BEATS-1:0] entry_beat;
+  logic [WRITE_BEATS-1:0]  head_beat;
   logic [DEPTH-1:0][15:0]  entry_words;
 
   // AW AND W
@@ -80,11 +86,12 @@ module spgemm_axi_write_slice (
 
   // ENTRIES
   // Entries hold no reset; the count qualifies them. The head stays on the
-  // bus while the valids are low.
+  // bus while the valids are low. The data stays in the writer's beat until
+  // the head completes.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [33:0]  addr_q;
-    logic [127:0] data_q;
+    logic [WRITE_BEATS-1:0] beat_q;
     logic [15:0]  words_q;
 
     spgemm_clock_gate u_gate (
@@ -96,19 +103,29 @@ module spgemm_axi_write_slice (
 
     always_ff @(posedge entry_clk) begin
       addr_q <= write_addr;
-      data_q <= write_data;
+      beat_q <= write_beat;
       words_q <= write_words;
     end
 
     assign entry_addr[i] = addr_q;
-    assign entry_data[i] = data_q;
+    assign entry_beat[i] = beat_q;
     assign entry_words[i] = words_q;
   end
 
   assign axi_awvalid = aw_pending;
   assign axi_wvalid = w_pending;
   assign axi_awaddr = entry_addr[read_ptr];
-  assign axi_wdata = {4{entry_data[read_ptr]}};
+  assign head_beat = entry_beat[read_ptr];
+
+  always_comb begin
+    axi_wdata = '0;
+    for (int k = 0; k < WRITE_BEATS; k++) begin
+      axi_wdata = axi_wdata | (beat_data[k] & {512{head_beat[k]}});
+    end
+  end
+
+  assign write_done = complete;
+  assign write_done_beat = head_beat;
   for (genvar i = 0; i < 16; i++) begin : g_strobe
     assign axi_wstrb[4*i +: 4] = {4{entry_words[read_ptr][i]}};
   end

@@ -44,8 +44,8 @@ module spgemm_brow_coalescer
   output logic [2:0]            bdata_last,
   output logic                  bdata_chunk_last,
   output logic                  bdata_empty,
-  output logic [LANE_COUNT-1:0] bdata_sharers,    // lanes at the offered fetch, for spacing
-  input  logic                  bdata_take
+  input  logic                  bdata_take,
+  input  logic [LANE_COUNT-1:0] cool_lanes        // lanes whose link may take a beat now
 );
 
   // Fetch table
@@ -233,18 +233,21 @@ module spgemm_brow_coalescer
 
   // ELEMENT BEAT
   // A leader lane is chosen a cycle ahead, so the offer to the read arbiter
-  // is a register, and a take is acted on in the next cycle. The beat goes to
+  // is a register qualified by the leader's cooling, and a take is acted on
+  // in the next cycle. The beat goes to
   // every lane that has this fetch at the head of its order, has room and is
   // at the same beat; a lane left behind gets its own read of the beat later.
   // A take changes only the state of the lanes it serves, so the lanes at
   // the offered fetch and the lanes of a take still to be acted on sit out
   // the choice, and a lane that was ready when chosen is still ready when it
   // leads. For the same reason no request joins either fetch meanwhile.
+  // Only lanes whose link may take a beat now lead or share a beat, so that
+  // no beat returns to a link that is still busy and holds the R register.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_same
     assign same[l] = (lane_count[l] != 4'd0) & (head[l] == fetch);
   end
 
-  assign candidate = ready & ~(leader_valid ? same : '0) & ~(taken ? taken_lanes : '0);
+  assign candidate = ready & cool_lanes & ~(leader_valid ? same : '0) & ~(taken ? taken_lanes : '0);
   assign ready_rotated = (candidate >> turn) | (candidate << (LANE_COUNT - 32'(turn)));
 
   always_comb begin
@@ -278,18 +281,17 @@ module spgemm_brow_coalescer
   assign at_last = at_first ? fetch_single[fetch] : lane_at_last[leader];
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_served
-    assign served[l] = ready[l] & (head[l] == fetch)
+    assign served[l] = ready[l] & cool_lanes[l] & (head[l] == fetch)
                      & (fetch_empty[fetch] | ((lane_first[l] == at_first) & (at_first | (lane_beat[l] == beat))));
   end
 
-  assign bdata_valid = leader_valid;
+  assign bdata_valid = leader_valid & cool_lanes[leader];
   assign bdata_beat = beat;
   assign bdata_lanes = served;
   assign bdata_empty = fetch_empty[fetch];
   assign bdata_first = (bdata_empty || !at_first) ? 3'd0 : fetch_start[fetch][2:0];
   assign bdata_last = bdata_empty ? 3'd0 : at_last ? fetch_last[fetch][2:0] : 3'd7;
   assign bdata_chunk_last = bdata_empty | at_last;
-  assign bdata_sharers = leader_valid ? same : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -32,8 +32,8 @@ module spgemm_read_issue
   input  logic [2:0]        bdata_last,
   input  logic              bdata_chunk_last,
   input  logic              bdata_empty,
-  input  logic [LANE_COUNT-1:0] bdata_sharers,
   output logic              bdata_take,
+  output logic [LANE_COUNT-1:0] cool_lanes,   // lanes that may take a beat now
 
   // MASK AND A ELEMENTS
   input  logic [LANE_COUNT-1:0]       list_valid,
@@ -97,7 +97,6 @@ module spgemm_read_issue
   logic [7:0][2:0]   part_wait;
   logic [LANE_COUNT-1:0] lane_cool;
   logic [7:0]        part_cool;
-  logic [7:0]        bdata_parts;
   logic [CANDIDATES-1:0] data_ok;
   logic [CANDIDATES-1:0] data_cool;
   logic [CANDIDATES-1:0] data_choice;
@@ -120,16 +119,16 @@ module spgemm_read_issue
                    & (({1'b0, ar_count} + {2'd0, issue_valid & issue_real} + {2'd0, list_pending}) < 3'(AR_DEPTH));
 
   // COOLING
-  // A partition waits four cycles between beats and a lane eight, unless
-  // no other destination has a beat to take. The counters start from the
-  // registered grant, a cycle late and one lower, and the registered grant
-  // itself covers the cycle in between.
+  // A partition waits four cycles between beats and a lane eight, the time
+  // its link and its receive buffer take for a beat. The counters start from
+  // the registered grant, a cycle late and one lower, and the registered
+  // grant itself covers the cycle in between.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_lane_cool
     assign lane_cool[l] = (lane_wait[l] == 3'd0) & ~granted_lanes[l];
+    assign cool_lanes[l] = lane_cool[l] & part_cool[l/LANES];
   end
   for (genvar p = 0; p < 8; p++) begin : g_part_cool
     assign part_cool[p] = (part_wait[p] == 3'd0) & ~granted_parts[p];
-    assign bdata_parts[p] = (bdata_sharers[p*LANES +: LANES] != '0);
     assign granted_parts[p] = (granted_lanes[p*LANES +: LANES] != '0);
     assign granted_both[p] = (granted_lanes[p*LANES +: LANES] == '1) & (LANES == 2);
   end
@@ -143,10 +142,10 @@ module spgemm_read_issue
   assign bptr_ok = bptr_valid & read_room & ~config_pending & ~list_pending;
   for (genvar l = 0; l < LANE_COUNT; l++) begin : g_list_ok
     assign data_ok[l] = list_offered[l] & ~grant_list[l] & ~grant_list_old[l] & read_room & ~config_pending;
-    assign data_cool[l] = lane_cool[l] & part_cool[l/LANES];
+    assign data_cool[l] = cool_lanes[l];
   end
   assign data_ok[LANE_COUNT] = bdata_valid & (bdata_empty ? queue_room : read_room) & ~config_pending & ~list_pending;
-  assign data_cool[LANE_COUNT] = ((bdata_sharers & ~lane_cool) == '0) & ((bdata_parts & ~part_cool) == 8'd0);
+  assign data_cool[LANE_COUNT] = 1'b1;   // the coalescer offers beats for cool lanes only
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,7 +158,9 @@ module spgemm_read_issue
   end
 
   // ROUND ROBIN
-  assign data_choice = ((data_ok & data_cool) != '0) ? (data_ok & data_cool) : data_ok;
+  // A beat for a lane that is still cooling would only hold the R register
+  // when it returns, and every beat behind it, so it waits here instead.
+  assign data_choice = data_ok & data_cool;
   assign above_last = {CANDIDATES{1'b1}} << ({1'b0, data_last_grant} + 6'd1);
   assign data_masked = ((data_choice & above_last) != '0) ? (data_choice & above_last) : data_choice;
 

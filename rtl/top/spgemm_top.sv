@@ -158,7 +158,7 @@ module spgemm_top
   logic [2:0]          bdata_last;
   logic                bdata_chunk_last;
   logic                bdata_empty;
-  logic [LANE_COUNT-1:0] bdata_sharers;
+  logic [LANE_COUNT-1:0] cool_lanes;
   logic                bdata_take;
   logic [LANE_COUNT-1:0] b_credit_return;
   logic [LANE_COUNT-1:0] mask_credit_return;
@@ -220,7 +220,10 @@ module spgemm_top
   logic                write_valid;
   logic                write_ready;
   logic [33:0]         write_addr;
-  logic [127:0]        write_data;
+  logic [WRITE_BEATS-1:0]  write_beat;
+  logic [WRITE_BEATS-1:0][511:0] beat_store;
+  logic                write_done;
+  logic [WRITE_BEATS-1:0]  write_done_beat;
   logic [15:0]         write_words;
   logic                response_valid;
   logic [1:0]          response_status;
@@ -575,8 +578,8 @@ module spgemm_top
     .bdata_last       (bdata_last),
     .bdata_chunk_last (bdata_chunk_last),
     .bdata_empty      (bdata_empty),
-    .bdata_sharers    (bdata_sharers),
-    .bdata_take       (bdata_take)
+    .bdata_take       (bdata_take),
+    .cool_lanes       (cool_lanes)
   );
 
   // READ ISSUE
@@ -603,8 +606,8 @@ module spgemm_top
     .bdata_last       (bdata_last),
     .bdata_chunk_last (bdata_chunk_last),
     .bdata_empty      (bdata_empty),
-    .bdata_sharers    (bdata_sharers),
     .bdata_take       (bdata_take),
+    .cool_lanes       (cool_lanes),
     .list_valid       (list_valid),
     .list_beat        (list_beat),
     .list_first       (list_first),
@@ -755,8 +758,11 @@ module spgemm_top
     .write_valid      (write_valid),
     .write_ready      (write_ready),
     .write_addr       (write_addr),
-    .write_data       (write_data),
     .write_words      (write_words),
+    .write_beat       (write_beat),
+    .beat_data        (beat_store),
+    .write_done       (write_done),
+    .write_done_beat  (write_done_beat),
     .response_valid   (response_valid),
     .response_status  (response_status),
     .row_written      (row_written),
@@ -774,8 +780,11 @@ module spgemm_top
     .write_valid     (write_valid),
     .write_ready     (write_ready),
     .write_addr      (write_addr),
-    .write_data      (write_data),
     .write_words     (write_words),
+    .write_beat      (write_beat),
+    .beat_data       (beat_store),
+    .write_done      (write_done),
+    .write_done_beat (write_done_beat),
     .response_valid  (response_valid),
     .response_status (response_status),
     .axi_awvalid     (axi_awvalid),

@@ -9,6 +9,7 @@ package spgemm_top_pkg;
   localparam int B_REQUESTS = 8;                                  // B rows a lane has outstanding
   localparam int FETCHES    = 8;                                  // B-row fetch table
   localparam int FETCH_W    = 3;
+  localparam int WRITE_BEATS = 4;                                 // result writes collecting at once
 
   // READ TYPES
   // A list read carries its down link kind in the low bits, and a B row or
