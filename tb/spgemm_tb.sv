@@ -1329,7 +1329,7 @@ module spgemm_tb;
     // new C arrays, each time with an error on an element write that lands in
     // the next slot. Row lengths are spared, because the writes that pass the
     // errored one may end on the same line of lengths.
-    slot_shape = '{rows: 16, b_rows: 24, columns: 128, mask_min: 8, mask_max: 24, a_min: 2, a_max: 6,
+    slot_shape = '{rows: 16, b_rows: 24, columns: 256, mask_min: 120, mask_max: 200, a_min: 4, a_max: 8,
                   b_min: 4, b_max: 20, empty_pct: 0, outside_pct: 0, repeat_pct: 5, special_pct: 0};
     t = generator::random_case("write error slots", random, 2'd0, slot_shape);
     t.place_all(mem, lay, random);
