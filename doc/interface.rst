@@ -199,7 +199,8 @@ The port has 512-bit data, 40-bit addresses and 6-bit IDs. Its signals are
 * A write raises ``axi_wvalid`` for its W beat in the same cycle as
   ``axi_awvalid``, and neither waits for the other's ready. ``axi_wlast`` is
   always 1. ``axi_wstrb`` marks the bytes written,
-  in whole elements for C data and one 32-bit word for a row length.
+  in whole elements for C data and one 32-bit word for a row length. A line
+  can be written by several writes with disjoint strobes, in any order.
 * A response of SLVERR or DECERR on R or B sets ``STATUS.error``, and the
   address of the first such transaction of the job is held in ``ERR_ADDR``.
   If both arrive in the same cycle, the read's address is held. The job
@@ -703,8 +704,8 @@ Resource conflicts
      - beats for several partitions
      - beats are routed in issue order; reads are issued so that a
        partition gets no two beats within four cycles, and a lane no two
-       within eight, while another destination can take a beat; a beat
-       whose transmitter queue is full stops the R channel until it drains
+       within eight; a beat whose transmitter is still busy stops the R
+       channel until it has gone
    * - down link
      - lanes and chunk kinds
      - the transmitter serves beats in R order; order between lanes is

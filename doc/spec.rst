@@ -114,8 +114,8 @@ Top units
      - four request flits and two result flits per partition, eight in all
      - at each column
    * - result writer
-     - packs result flits into W beats, writes row lengths, collects B
-       responses
+     - packs result flits into full W beats, four collecting at once, writes
+       row lengths, collects B responses
      - hub
    * - ring station and job registers
      - hop 0 of the ring
@@ -127,20 +127,24 @@ Top units
 Top size
 ~~~~~~~~
 
-The plan estimated 16,000 cells for the top. The synthesized top has 47,494
-cells beside the eight partition instances (run t21), 99% of the 48,000 that
-the size check allowed at 1.5 times the 32,000 planned before. Every unit
-below serves a function of the interface specification, so none is cut to fit,
-and the planned size of the top is 48,000 cells. The estimate missed mostly
-storage: the registers alone are 19,957 cells, 42% of the total.
+The plan estimated 16,000 cells for the top, and its planned size is now
+48,000 cells, which the size check allows 1.5 times. The synthesized top has
+51,867 cells beside the eight partition instances (run r2), 108% of that.
+Every unit below serves a function of the interface specification, so none is
+cut to fit. The estimate missed mostly storage: the registers alone are 21,822
+cells, 42% of the total. The count moves by a few percent with the
+partition's timing view, because synthesis meets the top's clock by only a
+few picoseconds and the view's link pin timing changes the gates it picks.
+The top RTL of run r1 gives 49,106 cells with the partition view of r1's RTL
+and 47,829 with that of run r2.
 
 The table gives registers and cells by unit from two syntheses of the top
-with every module kept, both with the flow's libraries, constraints and
-partition timing view. In the first, each module is built alone within its
-borders. In the second, the logic is optimized across the borders, as in the
-flow's flat synthesis, and then grouped back into the modules. The second
-gives exactly the 47,494 cells of the flat netlist, and both give the same
-registers. The cells include 251 clock gates, which stand in for load
+with every module kept, both with the flow's libraries, constraints and run
+r2's partition timing view. In the first, each module is built alone within
+its borders. In the second, the logic is optimized across the borders, as in
+the flow's flat synthesis, and then grouped back into the modules. The second
+gives exactly the cells of the flat netlist, and both give the same
+registers. The cells include 286 clock gates, which stand in for load
 multiplexers on the wide register banks.
 
 .. list-table::
@@ -154,63 +158,63 @@ multiplexers on the wide register banks.
    * - read arbiter and queue of issued reads
      - 1
      - 3,229
-     - 6,040
-     - 5,812
+     - 5,945
+     - 5,830
    * - AR slice
      - 1
      - 109
      - 210
-     - 369
+     - 365
    * - R register and beat dispatch
      - 1
      - 617
-     - 1,457
-     - 828
+     - 1,458
+     - 881
    * - AW, W and B slice
      - 1
-     - 365
-     - 609
-     - 1,032
+     - 117
+     - 1,256
+     - 341
    * - row sequencer
      - 1
-     - 1,319
-     - 3,532
-     - 2,561
+     - 1,322
+     - 3,547
+     - 2,619
    * - lane loaders
      - 8
      - 1,472
-     - 5,803
-     - 5,269
+     - 5,977
+     - 5,176
    * - B-row coalescer
      - 1
      - 1,696
-     - 7,892
-     - 6,114
+     - 7,764
+     - 6,327
    * - ``dn_`` transmitters
      - 8
      - 4,392
-     - 10,447
-     - 7,121
+     - 10,432
+     - 7,095
    * - ``up_`` receivers
      - 8
      - 3,240
-     - 5,618
-     - 3,679
+     - 5,632
+     - 3,691
    * - result writer
      - 1
-     - 2,687
-     - 7,798
-     - 7,588
+     - 4,797
+     - 13,426
+     - 11,324
    * - ring station
      - 1
      - 201
      - 644
-     - 841
+     - 849
    * - job registers
      - 1
      - 571
-     - 2,028
-     - 1,380
+     - 2,035
+     - 1,441
    * - shift divider, shift clock gates, clock multiplexers, reset
        synchronizers
      - 1, 4, 18, 2
@@ -220,24 +224,23 @@ multiplexers on the wide register banks.
    * - top level: ring output register, logic between units
      -
      - 47
-     - 666
-     - 4,823
+     - 282
+     - 5,851
    * - total
      -
-     - 19,957
-     - 52,828
-     - 47,494
+     - 21,822
+     - 58,692
+     - 51,867
 
-The borders cost 5,334 cells, 11% of the flat count. Across the borders,
+The borders cost 6,825 cells, 13% of the flat count. Across the borders,
 synthesis builds once what several units compute from the same signals, and
 merges selections that pass through a border. The largest case is the choice
 of a beat's first flit from the R register, which every transmitter makes for
-itself: in the flat netlist 667 cells at the top level read the R register and
-feed the transmitters. Shared cells belong to no single unit and stay at the
-top level, which is why that row grows from 666 to 4,823 cells while the
-transmitters shrink by 3,326. The crossbar has no cells in synthesis. It is
-the R register's outputs wired to every transmitter, and the layout adds its
-repeaters.
+itself, and which the flat netlist builds once at the top level. Shared cells
+belong to no single unit and stay at the top level, which is why that row
+grows from 282 to 5,851 cells while the transmitters shrink by 3,337. The
+crossbar has no cells in synthesis. It is the R register's outputs wired to
+every transmitter, and the layout adds its repeaters.
 
 Queue and buffer depths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,9 +260,9 @@ every link signal registered at both ends.
      - one beat: flit 0 in the output register, flits 1 to 3 in the beat
        queue
      - A beat leaves the R register in one cycle and takes four cycles on the
-       link. The scheduler gives a partition no two beats within four cycles,
-       and a beat for a transmitter that is still busy waits in the R
-       register, so the transmitter holds one beat. With two lanes the queue
+       link. The scheduler gives a partition no two beats within four cycles
+       and a lane none within eight, so with reads returned in their issue
+       spacing a beat finds its transmitter free, and one beat is enough. With two lanes the queue
        keeps all four flits, because a beat for both lanes is sent twice.
    * - receive buffer credits, per lane
      - 4 flits
@@ -277,17 +280,15 @@ every link signal registered at both ends.
    * - B-row requests, per lane (the coalescer's lane order)
      - 8 rows
      - The depth of the lane's B-row length FIFO, so that FIFO needs no
-       credit (interface specification, Down link). Eight rows in flight
-       cover passes of 21 cycles or more at the B-row latency of 170 cycles
-       (see Target).
+       credit (interface specification, Down link). The fetch table, not
+       this depth, sets the shortest pass at full rate (see Target).
    * - coalescer fetch table
      - 8 fetches
      - One for each lane. A fetch holds its entry from its intake until its
        last beat is read: a pointer read of about one memory latency, then
-       its beats, at most one every eight cycles to a lane while other lanes
-       have beats. Eight entries keep a B row in flight for every lane whose
-       passes last that long, about 110 cycles for a 32-element row at
-       80 cycles of latency. A row shared by several lanes takes one entry.
+       its beats, at most one every eight cycles to a lane. Eight entries keep a B row in flight for every lane whose
+       passes last that long (see Target). A row shared by several lanes
+       takes one entry.
    * - ``up_`` receiver, B-row requests
      - 4 flits
      - The loop is 6 cycles: the partition's output register, the receiver's
@@ -330,7 +331,9 @@ every link signal registered at both ends.
    * - AW, W and B slice
      - 2 writes
      - One write on the bus and one behind it, so that a write a cycle flows
-       although the slice's count is registered.
+       although the slice's count is registered. An entry holds the address,
+       the strobes and the writer's beat that holds the data, which stays in
+       the writer until AW and W have both gone.
    * - result writer, rows per lane
      - 2 rows
      - A lane receives its next row while the current one runs, because its
@@ -341,7 +344,20 @@ every link signal registered at both ends.
      - 16 writes
      - The interface's limit of 16 outstanding writes. Each keeps its offset
        until its B response, for ``ERR_ADDR``. At 80 cycles of write latency
-       that carries 0.2 writes, up to 0.4 result elements, a cycle.
+       that carries 0.2 writes, up to 1.6 result elements, a cycle.
+   * - result writer, write beats
+     - 4 beats
+     - Each beat collects one lane's result elements at their place in C and
+       is written when full, at the end of the row, or after 15 cycles
+       without an element while another lane or an empty row waits. A lane's
+       up link carries at most 0.67 elements a cycle and a last pass makes
+       about 0.5, so three lanes writing together fill the 1.6 elements a
+       cycle that 16 writes carry, and the fourth beat covers one that waits
+       in the slice or for its time-out. The 15 cycles cover the link's
+       6-cycle credit loop and the gaps while the merge skips mask entries.
+       In simulation of the workload's shape with packed rows at 80 cycles of
+       latency, three beats gave 7.22 to 7.42 merge steps a cycle over ten
+       seeds, and two beats 7.04 to 7.27.
    * - row sequencer, pointer caches
      - one beat each for A and M
      - A beat holds 16 row pointers, so one read serves 16 consecutive rows,
@@ -387,9 +403,14 @@ Target
 ~~~~~~
 
 The target is at least 7.2 merge steps a cycle on the plus-times workload,
-90% of the eight that the lanes can make. The testbench reads every lane's
-``STEPS`` counter and the top's ``CYCLES`` register over the ring and prints
-the figure. A lane loses steps in three ways:
+90% of the eight that the lanes can make. The workload is one job of 48
+rows, with mask rows of 236 to 244 entries and B rows of 28 to 36 elements
+out of 512 columns, and 12 A elements a row over 256 B rows. Every array is
+packed, so rows start at any element offset of a beat, and the memory
+answers every read and every write 80 cycles (100 ns) after it is issued.
+The testbench reads every lane's ``STEPS`` counter and the top's ``CYCLES``
+register over the ring and prints the figure. A lane loses steps in three
+ways:
 
 * Start-up. Every lane waits for its row pointers, its first mask tile and A
   segment, and then its first B row's pointers and elements. That is about four
@@ -405,9 +426,13 @@ the figure. A lane loses steps in three ways:
   that time.
 
 At 100 ns memory latency (80 cycles) a B row arrives about 170 cycles after it
-is asked for. A length FIFO of ``D`` rows therefore covers passes of 170/D
-cycles or longer, for example 21 cycles at ``D = 8``. Row changes and tile
-changes cost no reload time, because every list buffer is double-buffered.
+is asked for. With every lane busy, the coalescer's eight fetch entries hold
+about one fetch a lane, and a fetch keeps its entry for a pointer read and
+then its beats, at most one every eight cycles, about 110 cycles for a
+32-element row. The fetch table therefore sets the shortest pass that keeps a
+lane at full rate, about 110 cycles. The lane's B-row length FIFO of eight
+rows would cover passes of 21 cycles. Row changes and tile changes cost no
+reload time, because every list buffer is double-buffered.
 
 Memory bandwidth
 ~~~~~~~~~~~~~~~~
@@ -439,12 +464,17 @@ channel. So the top reserves only store space at issue:
   for a tile or a segment.
 * Receive-buffer credits are spent by the transmitter as flits leave, not at
   issue.
-* Each transmitter has a beat queue that absorbs beats arriving close
-  together. A beat whose queue is full stops the R channel until it drains.
-* The scheduler spaces reads so that a partition gets no two beats within four
-  cycles and a lane no two within eight, while another destination can take a
-  beat. A link carries a beat in four cycles, and a lane's receive buffer
-  drains a beat in eight.
+* Each transmitter holds one beat. A beat whose transmitter is still busy
+  stops the R channel until it has gone, and every beat behind it waits.
+* The scheduler therefore spaces reads so that a partition gets no two beats
+  within four cycles and a lane no two within eight. A link carries a beat in
+  four cycles, and a lane's receive buffer drains a beat in eight. A read
+  for a lane inside its spacing waits at issue, even when no other
+  destination has a beat, because once the R channel has stopped the memory
+  returns the beats queued behind it back to back and the spacing is lost.
+* The coalescer offers a B beat, and lets lanes share it, only for lanes
+  past their spacing. A sharer that is not is left in the fetch and gets its
+  own read later, as a lane without B FIFO space does.
 
 B element latency
 ~~~~~~~~~~~~~~~~~
@@ -997,7 +1027,9 @@ model-checked in Murphi with two lanes in two partitions, two B rows (one of
 them empty) and a credit of two. The models check ownership, data, order and
 deadlock. The link model leaves out wire delays, pointer fetches, AXI errors,
 multi-flit mask tiles, A segments and result rows, and the write channel. The
-coalescer model covers the pointer fetches and the errors.
+coalescer model covers the pointer fetches and the errors, and leaves out the
+issue spacing, under which a lane inside its spacing also waits, up to eight
+cycles, as a lane without room does.
 
 The plan's rule of one read for all destinations of a joined fetch failed in
 both models. Two lanes that ask for the same two B rows in opposite orders
