@@ -5,7 +5,9 @@ The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. Findings 1 to 13 came from that review.
 The revised test clocks, read scheduling and error handling were reviewed
 again, which gave cases R2-1 to R2-5. Cases S-1 to S-4 came up while the
-specification, the models and the RTL were written. Every fix below is part
+specification, the models and the RTL were written. The strict read spacing
+and the result writer's write beats were reviewed in the same way, which
+gave cases R3-1 to R3-8. Every fix below is part
 of the design specification. A finding stays open until the run that covers
 it passes.
 
@@ -35,10 +37,10 @@ it passes.
        cycle.
      - high
      - Every read is one beat with ID 0, and reads are spaced so that no
-       transmitter gets two beats within four cycles while another
-       destination has space.
-     - bench run workload
-     - closed (bench run workload: 7.5 of 8 steps a cycle)
+       transmitter gets two beats within four cycles and no lane two within
+       eight.
+     - bench runs workload and broadcast (job of short passes)
+     - closed (bench runs workload and broadcast at 80 cycles of read and write latency with packed rows: 7.411 and 7.473 merge steps a cycle in simulation)
    * - 3
      - Column index and value fill the element word, so nothing marks where a
        B row ends. A lane folds the next row's elements into the current pass
@@ -155,10 +157,10 @@ it passes.
        and about 4 merge steps a cycle.
      - high
      - Only store space is reserved at issue. Receive-buffer credits are spent
-       as flits leave, a beat queue per transmitter absorbs bunched beats, and
-       reads are spaced four cycles per partition and eight per lane.
+       as flits leave, and reads are spaced four cycles per partition and
+       eight per lane, so a beat finds its transmitter free.
      - bench run workload at a long memory latency, Murphi model link_credit
-     - closed (bench run workload, memory latency 30 to 80 cycles)
+     - closed (bench run workload, reads and writes after 80 cycles)
    * - R2-3
      - A burst that pulses the phases in the order 0, 1, 2, 3 makes the step
        from the top into column 3 a 7.5 ns forward step, which loses a bit in
@@ -220,3 +222,51 @@ it passes.
        clears all four gates.
      - own script: divider simulation
      - closed (run d1)
+   * - R3-1
+     - The write slice's completion frees the writer's beat, steps the work stage and drives the pick in the same cycle, so ``axi_awready`` and ``axi_wready`` (560 ps input budget) reach the result writer in the hub. Synthesis of the writer and slice alone at SS gave -56 ps with ideal wires.
+     - high
+     - Kept as built, judged at layout: the flow's placement, routing and sign-off time these paths. If they fail, register the completion in the slice, which frees a beat a cycle later (7.387 against 7.411 merge steps a cycle in simulation).
+     - setup at SS through the AXI write readies on the routed top
+     - open: run r2
+   * - R3-2
+     - ``axi_wdata`` comes from 2,048 flops of the writer's beats in the hub through the head pointer (fanout 512 a bit) and a four-way AND-OR, against the 600 ps output budget, where it came from 256 slice flops at the pins.
+     - high
+     - Kept as built, judged at layout. If it fails, add a 512-bit W output register in the slice, loaded when an entry becomes the head.
+     - setup at SS to ``axi_wdata`` on the routed top
+     - open: run r2
+   * - R3-3
+     - The writer and slice grow from 8,638 to 12,766 cells and from 3,052 to 4,914 registers, and the top from 47,494 to 51,867 cells against the 48,000 planned.
+     - low
+     - Inside the size check's 1.5 times. The spine stays at its cap and the top's cell density rises from 20.2% to 21.9%.
+     - size check; top placement
+     - open: run r2
+   * - R3-4
+     - With two lanes a partition, a lane's beat takes about seven cycles to drain through its four credits, so a beat for the partition's other lane four cycles later waits in the R register (1,752 cycles of R stalls on the job of short passes).
+     - medium
+     - None for the built engine, which has one lane a partition. A two-lane build needs a beat register per lane in each transmitter, or partition spacing from the credit state.
+     - job of short passes with two lanes, no R stall
+     - open for two lanes
+   * - R3-5
+     - With two lanes, 16 lanes share the eight fetch entries, and the job of short passes reaches 9.58 of 16 merge steps a cycle (13.63 with 16 entries).
+     - medium
+     - None for the built engine. A two-lane build needs one fetch entry a lane.
+     - broadcast run with two lanes
+     - open for two lanes
+   * - R3-6
+     - The coalescer picks its leader a cycle ahead from lanes already past their spacing, so a lane's first free cycle goes to its own mask or A read when one is offered, and a ready B beat waited up to 234 cycles in the workload and 436 in the tiles run.
+     - low
+     - None yet. The lane's B FIFO covers the wait in every run. Choosing the leader from lanes free in the next cycle would bound it.
+     - longest wait of a ready B beat, bounded
+     - open
+   * - R3-7
+     - A lane inside its spacing does not share a beat, so a B row that many lanes need is read several times (736 reads of the broadcast run's shared row, 406 with the earlier spacing).
+     - low
+     - Accepted: the channel has room, and the design specification says so under Memory bandwidth.
+     - broadcast run
+     - closed (design specification, Memory bandwidth)
+   * - R3-8
+     - A flit of a lane without an open beat can take the work stage while a straddle or length step of the flit in work uses the last free beat (blocked up to 21 cycles). It always ends through a time-out or a full beat.
+     - low
+     - None yet: the blocking ends, and results are right. The pick would count a flit with a step still to do as taking a beat.
+     - work-stage blocking, counted in simulation
+     - open

@@ -704,8 +704,9 @@ Resource conflicts
      - beats for several partitions
      - beats are routed in issue order; reads are issued so that a
        partition gets no two beats within four cycles, and a lane no two
-       within eight; a beat whose transmitter is still busy stops the R
-       channel until it has gone
+       within eight, and a beat for both lanes of a partition holds it for
+       eight; a beat whose transmitter is still busy stops the R channel
+       until it has gone
    * - down link
      - lanes and chunk kinds
      - the transmitter serves beats in R order; order between lanes is
@@ -715,8 +716,9 @@ Resource conflicts
      - a request joins a fetch of the same row that has not started when
        it and every destination have room for the first beat; otherwise it
        gets a fetch of its own; a beat is read for the destinations whose
-       oldest fetch this is, that have room for the beat and are at that
-       beat, and every other destination gets its own read of it later;
+       oldest fetch this is, that have room for the beat, are at that beat
+       and are past their spacing, and every other destination gets its own
+       read of it later;
        each lane receives its rows in its own request order
    * - up link
      - B-row requests and results

@@ -94,8 +94,9 @@ Top units
    * - AXI manager
      - AR, R, AW, W and B channels, the queue of issued reads, the R register,
        and register slices that take the AR, AW, W and B handshakes next to
-       the pins (a three-entry AR buffer, a two-entry AW and W buffer and a
-       B register)
+       the pins (a three-entry AR buffer, a two-entry AW and W buffer that
+       holds addresses and strobes while the W data stay in the result
+       writer's beats, and a B register)
      - hub
    * - job sequencer
      - row pointers, lane assignment, mask and A fetches
@@ -261,8 +262,12 @@ every link signal registered at both ends.
        queue
      - A beat leaves the R register in one cycle and takes four cycles on the
        link. The scheduler gives a partition no two beats within four cycles
-       and a lane none within eight, so with reads returned in their issue
-       spacing a beat finds its transmitter free, and one beat is enough. With two lanes the queue
+       and a lane none within eight, so with one lane a partition and reads
+       returned in their issue spacing a beat finds its transmitter free,
+       and one beat is enough. With two lanes a lane's beat drains through
+       its four credits in about seven cycles, so a beat for the other lane
+       four cycles later waits in the R register and stops the channel
+       (1,752 cycles of R stalls on the job of short passes in simulation). With two lanes the queue
        keeps all four flits, because a beat for both lanes is sent twice.
    * - receive buffer credits, per lane
      - 4 flits
@@ -284,7 +289,10 @@ every link signal registered at both ends.
        this depth, sets the shortest pass at full rate (see Target).
    * - coalescer fetch table
      - 8 fetches
-     - One for each lane. A fetch holds its entry from its intake until its
+     - One for each lane with one lane a partition. With two lanes the 16
+       lanes share eight entries, and the job of short passes reached 9.6 of
+       16 merge steps a cycle in simulation (13.6 with 16 entries). A fetch
+       holds its entry from its intake until its
        last beat is read: a pointer read of about one memory latency, then
        its beats, at most one every eight cycles to a lane. Eight entries keep a B row in flight for every lane whose
        passes last that long (see Target). A row shared by several lanes
@@ -426,8 +434,8 @@ ways:
   that time.
 
 At 100 ns memory latency (80 cycles) a B row arrives about 170 cycles after it
-is asked for. With every lane busy, the coalescer's eight fetch entries hold
-about one fetch a lane, and a fetch keeps its entry for a pointer read and
+is asked for. With one lane a partition and every lane busy, the coalescer's
+eight fetch entries hold about one fetch a lane, and a fetch keeps its entry for a pointer read and
 then its beats, at most one every eight cycles, about 110 cycles for a
 32-element row. The fetch table therefore sets the shortest pass that keeps a
 lane at full rate, about 110 cycles. The lane's B-row length FIFO of eight
@@ -444,7 +452,9 @@ a mask tile of ``m`` entries and a B row of ``b`` elements takes at least
 channel's rate, and the mask tiles, A segments and pointers share the rest.
 With two lanes a partition the lanes could run at full rate only while
 ``b <= m`` on average. A B row fetched once for several lanes counts once,
-which helps. The workload is chosen inside this bound, so that its figure
+which helps. A lane still inside its spacing does not share a beat and gets
+its own read later, so a B row that many lanes need is read several times
+(736 reads of the broadcast run's shared row in simulation). The workload is chosen inside this bound, so that its figure
 measures the lanes and the read scheduling rather than the channel.
 
 The interface allows 64 reads outstanding. At 100 ns latency that carries
@@ -467,7 +477,8 @@ channel. So the top reserves only store space at issue:
 * Each transmitter holds one beat. A beat whose transmitter is still busy
   stops the R channel until it has gone, and every beat behind it waits.
 * The scheduler therefore spaces reads so that a partition gets no two beats
-  within four cycles and a lane no two within eight. A link carries a beat in
+  within four cycles and a lane no two within eight. A beat for both lanes
+  of a partition holds the partition for eight cycles. A link carries a beat in
   four cycles, and a lane's receive buffer drains a beat in eight. A read
   for a lane inside its spacing waits at issue, even when no other
   destination has a beat, because once the R channel has stopped the memory
@@ -501,8 +512,10 @@ and the crossbar path to the farthest transmitter must fit in one cycle (see
 Spine and wires). For the same reason the R channel has no register slice.
 Its data lands straight in the R register, and the return logic works out
 its next state both with and without a beat, so ``axi_rvalid`` only selects
-between the two. The other AXI inputs reach only the small slices at the
-pins.
+between the two. The AR, AW and B handshakes end in the small slices at the
+pins. The W data come from the result writer's beats in the hub, and a
+write's completion in the slice releases its beat in the writer, so
+``axi_awready`` and ``axi_wready`` also reach the writer in the hub.
 
 Floorplan
 ---------
@@ -1028,8 +1041,11 @@ them empty) and a credit of two. The models check ownership, data, order and
 deadlock. The link model leaves out wire delays, pointer fetches, AXI errors,
 multi-flit mask tiles, A segments and result rows, and the write channel. The
 coalescer model covers the pointer fetches and the errors, and leaves out the
-issue spacing, under which a lane inside its spacing also waits, up to eight
-cycles, as a lane without room does.
+issue spacing, under which a lane inside its spacing waits as a lane without
+room does. A lane's ready B beat can then also wait behind its own lane's
+mask and A reads, which take the lane's free cycles first. In the
+testbench's runs the longest such wait was 234 cycles in the workload and
+436 in the tiles run, which the lane's B FIFO covered.
 
 The plan's rule of one read for all destinations of a joined fetch failed in
 both models. Two lanes that ask for the same two B rows in opposite orders

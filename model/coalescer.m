@@ -6,7 +6,8 @@
 -- Left out: the receive buffer and link credits (a beat reaches the lane's
 -- B FIFO a fixed number of cycles after it enters the transmitter), the
 -- issue spacing rule for the R channel (a lane inside its spacing waits as
--- a lane without B FIFO room does, which the bound on waiting leaves out), the
+-- a lane without B FIFO room does, and its B beat can wait behind its own
+-- mask and A reads, so the bound on waiting holds only without it), the
 -- second pointer beat of a row whose pointers straddle a beat, requests for
 -- rows at or above B_ROWS (they take the errored-pointer path without a
 -- read), and memory latency other than the fixed read pipeline.

@@ -52,8 +52,9 @@ module spgemm_axi_write_slice
   // AW AND W
   // The head write rises on AW and W together and each drops on its own
   // handshake. The next write follows once both have gone, so AW and W
-  // always start a write in the same cycle. The readies touch nothing but
-  // these flags, the count and the read pointer.
+  // always start a write in the same cycle. Besides these flags, the count
+  // and the read pointer, the readies reach the writer through complete,
+  // which frees the head write's beat.
   assign write_ready = (count != 2'(DEPTH));
   assign push = write_valid & write_ready;
   assign complete = (count != 2'd0) & (~aw_pending | axi_awready) & (~w_pending | axi_wready);

@@ -162,9 +162,11 @@ module spgemm_result_writer
   assign closing = (work_valid & ~work_empty & work_last_row) ? (8'd1 << (work_lane >> (LANES - 1))) : 8'd0;
 
   // A flit of a lane without an open beat is picked only while a beat is
-  // free for it, so that it never holds the work stage against the open
+  // free for it, so that it seldom holds the work stage against the open
   // beats' lanes. The pick reads the registered beats and counts the flit
-  // in work as taking one, unless its lane has an open beat.
+  // in work as taking one, unless its lane has an open beat. A straddle or
+  // length step of the flit in work can still take the last free beat, and
+  // the picked flit then waits until a beat closes.
   always_comb begin
     open_receivers = '0;
     work_has_beat = 1'b0;
