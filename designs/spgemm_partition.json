@@ -59,6 +59,8 @@
       "rtl/common/spgemm_clock_gate.sv",
       "rtl/common/spgemm_clock_mux.sv",
       "rtl/top/spgemm_top_pkg.sv",
+      "rtl/top/spgemm_axi_ar_slice.sv",
+      "rtl/top/spgemm_axi_write_slice.sv",
       "rtl/top/spgemm_brow_coalescer.sv",
       "rtl/top/spgemm_dn_transmitter.sv",
       "rtl/top/spgemm_job_control.sv",

@@ -36,7 +36,8 @@ Runs
      - column tiles and A segments past 256, FP32 corner sums (cancellation,
        NaN and infinity, exponent gaps of 24 to 28, a lone low bit that breaks
        a rounding tie), merge steps against the decision table, write
-       channel stalls, result columns over the whole 32-bit range
+       channel stalls, result columns over the whole 32-bit range, folds
+       into a list entry still in the fold pipeline
      - both
    * - empty
      - empty mask, A and B rows
@@ -191,6 +192,20 @@ other 15), and the write select of one bit of a lane's result queue in
 the up transmitter stuck at 1 (result columns spread over the whole 32-bit
 range against write stalls, so the upper column bits of a held flit differ
 from those of the flits behind it).
+
+The merge's check for young entries with the third fold stage's pass parity
+stuck at 0 (survivor 91 of the partition) lets a fold of a pass of parity 0
+read its entry while the pass that wrote it is still in that stage. The fold
+then takes the cached value of an earlier pass of the same parity, so the
+result is wrong. In passes of parity 1 the mutant only adds stalls, which
+show in CYCLES alone. A fold meets its entry in the third stage only when it
+comes three cycles after the write, which needs a previous list of at most
+three entries and passes that follow each other without a gap. No other
+partition run reaches it, and the directed run's case of every distance does
+not either, because its passes wait for their B rows. The tiles run has a case of one-entry lists in passes back to back, in
+which the fold finds its entry in the first, second or third stage at both
+parities. With the mutant in any one partition, both of that lane's rows
+end with a wrong value.
 
 Gate-level checks
 -----------------

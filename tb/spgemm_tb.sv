@@ -1040,6 +1040,38 @@ module spgemm_tb;
     run_simple(t);
     u_memory.aw_stall_pct = 0;
     u_memory.w_stall_pct = 0;
+
+    // Folds into the one list entry, column 100, while the pass that wrote
+    // it is still in the fold pipeline. Every other pass (B row 0) folds it
+    // at once and ends. The passes between (B rows 1 to 3) drop zero to two
+    // products ahead of the fold, so that it finds the entry in the first,
+    // second or third stage, and then skip the 30 mask entries above it, so
+    // that the lane runs ahead of its B rows and the passes follow each
+    // other without a gap. Each of these comes twice, an odd number of
+    // passes apart, to meet both list parities.
+    t = new("folds behind the adder", 2'd0);
+    t.b.add_row('{element(100, bf(1.5))});
+    for (int ahead = 0; ahead < 3; ahead++) begin
+      elem_q row;
+      for (int n = 0; n < ahead; n++)
+        row.push_back(element(90 + n, bf(1.0)));
+      row.push_back(element(100, bf(2.0 + ahead)));
+      row.push_back(element(200, bf(1.0)));
+      t.b.add_row(row);
+    end
+    for (int i = 0; i < 16; i++) begin
+      elem_q arow;
+      int columns[$];
+      int order[$] = '{0, 3, 0, 2, 0, 1, 0, 0, 3, 0, 2, 0, 1};
+      for (int c = 100; c <= 130; c++)
+        columns.push_back(c);
+      foreach (order[n])
+        arow.push_back(element(order[n], bf(0.25 * random.range(1, 12))));
+      t.m.add_row(mask_of(columns));
+      t.a.add_row(arow);
+    end
+    t.place_all(mem, lay, random);
+    run_simple(t);
   endtask
 
   // EMPTY ROWS AND B ROWS
