@@ -12,12 +12,10 @@ from the runs named beside them, and the top is not signed off.
 Outline and pins
 ----------------
 
-The outline is 765.9 x 340.2 um, 260,559 um2, within the sign-off goal of
-260,600 um2 that the outline at RTL freeze set. The views of run r1 are
-765.9 x 341.28 um (261,386 um2), four rows of spine taller, which fails
-that goal, and the floorplan now stops the spine at it. The partitions
-stand in two rows of four on either side of a 76.7 um spine, with 9.97 um
-channels between the columns (design specification, Engine outline).
+The outline is 765.9 x 340.2 um, 260,559 um2 (run r2), within the sign-off
+goal of 260,600 um2 that the outline at RTL freeze set. The partitions stand
+in two rows of four on either side of a 76.7 um spine, with 9.97 um channels
+between the columns (design specification, Engine outline).
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +200,10 @@ throughout test. A pattern is loaded, captured and unloaded as follows:
 #. Raise ``scan_en`` and shift the result out while the next pattern goes in.
 
 A load and an unload each take as many shift cycles as the longest chain.
-In the routed netlists of run t16 each partition chain holds 1,463 or 1,464
-flops, and each engine chain about 1,250 top flops followed by two
-partition chains, 4,172 to 4,176 flops in all. One pattern therefore takes
-4,176 shift cycles, 41.8 us, with its unload overlapped with the next load,
+In the routed netlists of run r2 each partition chain holds 1,463 or 1,464
+flops, and each engine chain about 1,363 top flops followed by two
+partition chains, 4,288 to 4,292 flops in all. One pattern therefore takes
+4,292 shift cycles, 42.9 us, with its unload overlapped with the next load,
 plus the two capture pulses and the mode changes. ``make check-scan-capture``
 runs this sequence on the routed top without delays, and
 ``make check-scan-capture-delays`` runs it with the routed delays at FF and
@@ -264,7 +262,7 @@ signed off at the slow corner, 0.63 V.
      - r1
    * - power, sign-off, one partition
      - 51.9 mW
-     - r1
+     - r2
    * - current at 1.25 times power, 0.7 V
      - 757 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
      - r1, derived from the power
