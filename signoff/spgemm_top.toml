@@ -129,12 +129,3 @@ modes = ["func", "capture"]
 from = ["u_part*.scan_out"]
 to = ["scan_exit_*_u_part*"]
 reason = "scan data from a partition's ring_clk registers into its exit lockup latch, read only by a scan input while scan_en is low"
-
-# The top's chains are stitched by clock-tree leaf, and a chain whose last
-# flops are ring_clk registers ends on a partition's entry lockup latch.
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture"]
-from = ["u_station.*", "ring_out_*"]
-to = ["scan_entry_*_u_part*"]
-reason = "scan data from the top's ring_clk registers into a partition's entry lockup latch, whose output reaches only the partition's scan inputs, which take no data while scan_en is low (make check-scan-inert)"
