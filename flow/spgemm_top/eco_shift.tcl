@@ -13,32 +13,43 @@ source $platform/setRC.tcl
 # this tool's timer reads them 120 ps or more short where sign-off's reads a
 # few ps: it takes no common path pessimism off a budget that counts from a
 # reference register. Those ends are read here by the open tool's timer at
-# the slow corner, and each end under the margin gets a delay buffer at its
-# data pin for every 12 ps it lacks, routed in place. The margin covers the
-# choice of reference register: on run t25 this session and sign-off took
-# two registers 6.6 ps apart, and read ring_in_data[23] +3.6 and -3.1 ps.
+# the slow and at the fast corner, and each end under the margin at either
+# gets a delay buffer at its data pin for every 12 ps it lacks at its worse
+# corner, routed in place. The margin covers the choice of reference
+# register: on run t25 this session and sign-off took two registers 6.6 ps
+# apart, and read ring_in_data[23] +3.6 and -3.1 ps.
 set hold_margin 10
 set buffer_step 12
+
 proc port_hold_misses {round} {
   extract_as_signoff $::results/eco_shift_$round.def $::results/eco_shift_$round.spef
-  set ::env(FLOW_PORT_HOLD_LIBS) $::env(FLOW_LIBS)
   set ::env(FLOW_PORT_HOLD_SDC) $::env(FLOW_SDC)
   set ::env(FLOW_PORT_HOLD_PORTS) {axi_* ring_*}
   set ::env(FLOW_PORT_HOLD_MARGIN) $::hold_margin
-  set ::env(FLOW_PORT_HOLD_OUT) $::results/port_hold_$round.txt
-  exec openroad -no_splash -no_init -threads 1 -exit flow/lib/port_hold.tcl > $::results/port_hold_$round.log 2>@1
-  set misses {}
-  set file [open $::env(FLOW_PORT_HOLD_OUT)]
-  foreach line [split [read $file] \n] {
-    if {[string match "#*" $line]} {
-      puts "PORT HOLD round $round: [string range $line 2 end]"
-    } elseif {[llength $line] == 3} {
-      lappend misses {*}$line
-    } elseif {$line ne ""} {
-      error "unparsed line in $::env(FLOW_PORT_HOLD_OUT): $line"
+  set worst [dict create]
+  foreach {corner libs} [list slow $::env(FLOW_LIBS) fast $::env(FLOW_LIBS_FAST)] {
+    set ::env(FLOW_PORT_HOLD_LIBS) $libs
+    set ::env(FLOW_PORT_HOLD_OUT) $::results/port_hold_${round}_$corner.txt
+    exec openroad -no_splash -no_init -threads 1 -exit flow/lib/port_hold.tcl > $::results/port_hold_${round}_$corner.log 2>@1
+    set file [open $::env(FLOW_PORT_HOLD_OUT)]
+    foreach line [split [read $file] \n] {
+      if {[string match "#*" $line]} {
+        puts "PORT HOLD round $round $corner: [string range $line 2 end]"
+      } elseif {[llength $line] == 3} {
+        lassign $line pin port slack
+        if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 1]} {
+          dict set worst $pin [list $port $slack]
+        }
+      } elseif {$line ne ""} {
+        error "unparsed line in $::env(FLOW_PORT_HOLD_OUT): $line"
+      }
     }
+    close $file
   }
-  close $file
+  set misses {}
+  dict for {pin miss} $worst {
+    lappend misses $pin {*}$miss
+  }
   return $misses
 }
 
