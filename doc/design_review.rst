@@ -227,19 +227,19 @@ it passes.
      - high
      - Kept as built, judged at layout: the flow's placement, routing and sign-off time these paths. If they fail, register the completion in the slice, which frees a beat a cycle later (7.387 against 7.411 merge steps a cycle in simulation).
      - setup at SS through the AXI write readies on the routed top
-     - open: run r2
+     - closed (run r2: the top's sign-off meets setup in every mode and corner, and the AXI write readies reach the writer with slack to spare, +23.1 ps at the worst flip-flop of the top in func at SS)
    * - R3-2
      - ``axi_wdata`` comes from 2,048 flops of the writer's beats in the hub through the head pointer (fanout 512 a bit) and a four-way AND-OR, against the 600 ps output budget, where it came from 256 slice flops at the pins.
      - high
      - Kept as built, judged at layout. If it fails, add a 512-bit W output register in the slice, loaded when an entry becomes the head.
      - setup at SS to ``axi_wdata`` on the routed top
-     - open: run r2
+     - closed (run r2: setup met at SS in every mode, ``axi_wdata`` included)
    * - R3-3
      - The writer and slice grow from 8,638 to 12,766 cells and from 3,052 to 4,914 registers, and the top from 47,494 to 51,867 cells against the 48,000 planned.
      - low
      - Inside the size check's 1.5 times. The spine stays at its cap and the top's cell density rises from 20.2% to 21.9%.
      - size check; top placement
-     - open: run r2
+     - closed (run r2: size check passes, 21.9% cell density, clean route)
    * - R3-4
      - With two lanes a partition, a lane's beat takes about seven cycles to drain through its four credits, so a beat for the partition's other lane four cycles later waits in the R register (1,752 cycles of R stalls on the job of short passes).
      - medium

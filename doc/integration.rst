@@ -103,6 +103,10 @@ reset clears and leaves is in the interface specification, Resets.
 * A core reset abandons every outstanding AXI transaction. The AXI subordinate
   is in the same reset domain and must be reset with ``rst_n``.
 * A ring reset loses any flit on the ring, and a running job continues.
+* At power-up, ``ring_rst_n`` must have been low for three ``ring_clk``
+  cycles before ``rst_n`` rises. A ring station's request register powers up
+  in any state, and a request left in it when the core leaves reset would
+  make one register access with power-up address and data.
 * ``rst_n`` also resets the shift clock divider, and the synchronizer flops of
   both domains are in the scan chains, so both resets must stay high through
   shift and capture.
@@ -438,17 +442,17 @@ cell of the physical netlist lacks a supply connection. Two bad inputs, a
 LEF 0.2 um wider than its GDS and a physical netlist with one VDD pin left
 open, are seen to fail each time it runs.
 
-On the views of run r1:
+On the views of run r2:
 
 * every Liberty view, the top's shift views included, has exactly the ports
   of its netlist, 391 for the partition and 1,368 for the top, and the LEF
   abstracts have the same signal pins;
 * each GDS has the outline of its LEF (183.708 x 131.22 um and 765.9 x
-  341.28 um); the only empty cells are the partition's SRAM and register
+  340.2 um); the only empty cells are the partition's SRAM and register
   file, which have no layout in the kit;
 * the netlists with physical cells link with every cell's VDD and VSS
-  connected, 25,163 logic instances of 305,630 in the partition and 80,268
-  of 1,825,985 in the top, the same as their logic netlists.
+  connected, 25,282 logic instances of 305,412 in the partition and 80,478
+  of 1,773,442 in the top, the same as their logic netlists.
 
 Slack is in ps, and the final stage of the top times only ``func``.
 
@@ -461,24 +465,24 @@ Slack is in ps, and the final stage of the top times only ``func``.
      - FF setup / hold, read back
      - FF setup / hold, final stage
    * - partition, ``func`` and ``capture``
-     - 125.7 / 35.1
-     - 125.6 / 35.0
-     - 398.8 / 12.5
-     - 395.7 / 12.5
+     - 125.9 / 31.8
+     - 121.6 / 31.8
+     - 404.6 / 9.8
+     - 391.2 / 9.8
    * - partition, ``shift``
-     - 1184.9 / 35.1
-     - 1184.9 / 35.0
-     - 1217.0 / 12.5
-     - 1217.0 / 12.5
+     - 1184.1 / 31.8
+     - 1184.1 / 31.8
+     - 1216.8 / 9.8
+     - 1216.8 / 9.8
    * - top, ``func`` and ``capture``
-     - 0.0 / 23.8
-     - 0.0 / 25.2
-     - 0.0 / 6.5
-     - 0.0 / 6.6
+     - 0.0 / 26.8
+     - 0.0 / 30.6
+     - 0.0 / 5.7
+     - 0.0 / 9.8
    * - top, ``shift``
-     - 0.0 / 10.6
+     - 0.0 / 31.3
      - not timed
-     - 0.0 / 8.4
+     - 0.0 / 7.6
      - not timed
 
 Known limits

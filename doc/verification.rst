@@ -230,13 +230,14 @@ a broken copy of its input (``make check-scan-cases``,
    * - ``check-scan-top``
      - the same for the 16 engine chains, with the chain order, the lockup
        latches and the phase order 2, 3, 0, 1
-     - passes on the routed top (run t21): chains of 4,172 to 4,176 flops
+     - passes on the routed top (run r2): chains of 4,288 to 4,292 flops
    * - ``check-scan-capture``
      - loads random bits, gives two capture pulses at speed with
        ``scan_en`` low, unloads, and compares every bit with a second copy
        of the netlist given the same state
-     - passes on the routed top (run t21): 9,691 of 66,781 bits changed in
-       capture, every partition clock pulsed exactly twice
+     - passes on the routed top (run r2): 9,398 of 68,646 bits changed in
+       capture, 320 unknown in both copies, every partition clock pin
+       pulsed exactly twice
    * - ``check-xprop``
      - runs the top's RTL from unknown state through both resets
      - passes: no control output unknown after reset
@@ -246,7 +247,7 @@ a broken copy of its input (``make check-scan-cases``,
        register, memory or clock, which the false paths through those pins
        in the ``func`` and ``capture`` constraints claim; logic values under
        case analysis decide where the data stops
-     - passes on the routed top of run t21; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
+     - passes on the routed netlists of run r2; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
    * - ``check-scan-partition-delays``, ``check-scan-top-delays``
      - the shift checks above with the cell and wire delays of the routed
        databases (SDF from their parasitics), at the fast corner with the
@@ -254,9 +255,9 @@ a broken copy of its input (``make check-scan-cases``,
        checks of the top compare the edge times of every partition clock
        pin with its column's phase, within 0.5 ns, and of ``shift_clk_out``
        with phase 0, within 1.0 ns
-     - both levels pass at both corners (runs t25 and r1); the partition pins stay
-       within 0.155 ns of their phase at SS and ``shift_clk_out`` within
-       0.468 ns; fails on a partition whose flop has a clock wire 3 ns late
+     - both levels pass at both corners (run r2); the partition pins stay
+       within 0.047 ns of their phase at SS and ``shift_clk_out`` within
+       0.426 ns; fails on a partition whose flop has a clock wire 3 ns late
        and on a top whose ``u_part5.ring_clk`` driver is 1 ns slow
        (``check-scan-delay-cases``)
    * - ``check-scan-capture-delays``

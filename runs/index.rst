@@ -434,3 +434,13 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - 0
      - 13,618
      - `r1 <r1-clean-signoff.rst>`_
+   * - r2
+     - both
+     - both levels to GDS after the RTL repairs (commit ea249fc), own checks; the partition's whole run with ``--record`` (SIGNOFF PASS) and the top's whole run with ``--record``, which had not ended at landing, with crossings failed on a stale entry (taken out) and slack on one shift hold end at FF
+     - met
+     - 0
+     - -0.18 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 14,333
+     - `r2 <r2-repairs.rst>`_
