@@ -69,19 +69,19 @@ Clocks
      - 800 MHz
      - the core clock in every mode, driven by the tester in shift and
        capture
-     - mean arrival 750.8 ps after the pin at the top's registers at SS, 27.1
-       ps of skew among them, the partitions' registers within -10.0 to
-       +14.5 ps of it (run r1)
+     - mean arrival 654.5 ps after the pin at the top's registers at SS, 22.8
+       ps of skew among them, the partitions' registers within +1.2 to
+       +14.7 ps of it (run r2)
    * - ``ring_clk``
      - 100 MHz
      - asynchronous to ``clk``, with no phase relation assumed
-     - mean arrival 749.1 ps at the top's registers at SS, the partitions'
-       within +6.7 to +31.5 ps of the top's ``clk`` mean (run r1)
+     - mean arrival 651.7 ps at the top's registers at SS, the partitions'
+       within +7.7 to +21.4 ps of the top's ``clk`` mean (run r2)
    * - ``shift_clk_out``
      - 100 MHz, output
      - a route to the tester, which times the scan ports against it
-     - the four phases reach the flops 2.18 to 2.87 ns apart at SS and 2.34
-       to 2.67 ns apart at FF (run r1)
+     - the four phases reach the flops 2.33 to 2.75 ns apart at SS and 2.39
+       to 2.63 ns apart at FF (run r2)
 
 Timing allows 40 ps of setup and 8 ps of hold uncertainty on every clock.
 The engine divides ``clk`` by eight for shift, so ``clk`` must run at 800 MHz
@@ -211,7 +211,9 @@ partition chains, 4,288 to 4,292 flops in all. One pattern therefore takes
 plus the two capture pulses and the mode changes. ``make check-scan-capture``
 runs this sequence on the routed top without delays, and
 ``make check-scan-capture-delays`` runs it with the routed delays at FF and
-SS. Both pass on run r1's databases.
+SS. Without delays it passes on run r2's databases, and with delays it
+passes there at FF; its SS run on r2 has not been run to its end (both
+corners passed on run r1's).
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -271,13 +273,13 @@ signed off at the slow corner, 0.63 V.
      - 757 mA, 16.8 mA a bump if spread evenly over 45 bumps a rail
      - r1, derived from the power
    * - static IR, functional workload, 1.25 x power
-     - VDD 1.762% (1.480% top, 0.282% partition), VSS 1.682% (1.336% top,
-       0.346% partition)
-     - r1, ``make check-ir``
+     - VDD 1.729% (1.443% top, 0.286% partition), VSS 1.802% (1.467% top,
+       0.335% partition)
+     - r2, ``make check-ir``
    * - static IR, shift with random fill, 1.25 x power
-     - VDD 0.546% (0.498% top, 0.048% partition), VSS 0.521% (0.471% top,
-       0.050% partition)
-     - r1, ``make check-ir``
+     - VDD 0.525% (0.480% top, 0.045% partition), VSS 0.501% (0.452% top,
+       0.049% partition)
+     - r2, ``make check-ir``
 
 The IR figures rest on these assumptions:
 
@@ -294,7 +296,8 @@ The IR figures rest on these assumptions:
 The grid above the partitions carries M8 and M9 straps at 5.2 um pitch, and
 the partition's supply pins are on M6 only. Sign-off's IR check of the top
 takes the same bump array (``signoff/spgemm_top.bumps.toml``), against 2.0%
-at 1 x power, and passes on run r1 (2 of 2 items).
+at 1 x power, and passed on run r1 (2 of 2 items). On r2 it has not been
+run to its end.
 
 AXI subordinate
 ---------------
@@ -489,14 +492,14 @@ Known limits
 ------------
 
 * Release 1.0 has not been made. The README gives the state of each
-  level's sign-off on the databases of run r1, from which these views come.
-* The top's ``clk`` skew over its own registers is 27.1 ps at SS and
-  45.8 ps at TT (run r1, ``make clock-groups-top CLOCK_STAGE=final``). The
+  level's sign-off on the databases of run r2, from which these views come.
+* The top's ``clk`` skew over its own registers is 22.8 ps at SS and
+  42.4 ps at TT (run r2, ``make clock-groups-top CLOCK_STAGE=final``). The
   routed clock balance mixes threshold voltages in the tree, and it
   balances at SS.
-* In shift mode the top's registers spread 77.3 ps at SS, and each
-  partition's ``ring_clk`` pin is reached 73.3 to 145.7 ps after its ``clk``
-  pin (run r1, the same report). The partition's one chain link from its
+* In shift mode the top's registers spread 47.9 ps at SS, and each
+  partition's ``ring_clk`` pin is reached 17.9 to 40.1 ps after its ``clk``
+  pin (run r2, the same report). The partition's one chain link from its
   core registers to its ring registers keeps 300 ps of shift hold margin
   for this.
 * The SRAM and register file views have only a typical corner, so every
@@ -505,4 +508,5 @@ Known limits
 * The scan shift checks run with the routed delays at both corners, and
   list failed timing checks without letting them change a register; the
   simulator does not apply the wire delays into the partition pins. The
-  capture check with delays passes at both corners on run r1's databases.
+  capture check with delays passes at FF on run r2's databases; its SS run
+  on r2 has not been run to its end.

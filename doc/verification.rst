@@ -266,7 +266,10 @@ a broken copy of its input (``make check-scan-cases``,
        instances, at both corners; the reference copy keeps none. Besides
        the bits, a failed timing check of the tested copy between the two
        ``scan_en`` changes fails the run
-     - passes at FF and SS on run r1's databases: the same 9,232 of 66,781
+     - passes at FF on run r2's databases (the same 9,398 of 68,646 bits
+       changed as without delays, no failed timing check), and its SS run on
+       r2 has not been run to its end; passed at FF and SS on run r1's: the
+       same 9,232 of 66,781
        bits changed as without delays, no failed timing check in the
        capture window, the partition ``clk`` pins 0.247 to 0.262 ns (FF) and
        0.466 to 0.490 ns (SS) behind the ``clk`` port. Fails on a top whose

@@ -219,7 +219,10 @@ All ran by make in the checkout of ea249fc on r2's databases:
   continuous-integration run, both sign-off runs and the own checks ran
   side by side; it had found the fault (clock rises in capture) but ended
   before its verdict, which fails the target, as it should;
-- CAPTUREDELAYS
+- the capture check with routed delays at FF: the same 9,398 of 68,646
+  bits changed as without delays, and no failed timing check
+  (``[tchk] ... 0 violation(s)``); its SS corner and its bad-input case had
+  not ended when the work landed.
 
 Reports: ``make clock-groups-top CLOCK_STAGE=final`` gives a clk skew of
 22.8 ps at SS and 42.4 ps at TT over the top's registers, and in shift a

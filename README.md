@@ -53,7 +53,7 @@ uncertainty. Simulation figures come from the testbench at commit fc1da3c.
 | static IR at 1.25 times power, shift with random fill | as above | VDD 0.525% (partition 0.045%, top 0.480%); VSS 0.501% (partition 0.049%, top 0.452%) | r2, make check-ir |
 | shift phases at the flops | 2.0 to 3.0 ns apart | 2.33 to 2.75 ns at SS, 2.39 to 2.63 ns at FF | r2, make check-stagger |
 | flat timing of the engine | setup and hold met in every mode at both corners | met; hold +7.5 ps at FF in func and capture, +9.7 ps in shift | r2, make check-flat |
-| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners, partition clock pins within 0.047 ns of their phase at SS; capture with delays not finished at this commit | r2, make check-scan-*-delays |
+| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners, partition clock pins within 0.047 ns of their phase at SS; capture at FF, with SS not run to its end | r2, make check-scan-*-delays |
 | hand-off views | every view read back | every Liberty view has its netlist's ports, each GDS its LEF's outline, both netlists of each level agree; top func hold read back 5.7 ps at FF against the final stage's 9.8 | r2, make views-readback |
 | mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 95% in its r2 run, 90% and 100% with the tiles case added after it; top 96.7% and 95.0% (93.3% and 95.0% by the design's own bench) | r2 partition run; top `--only mutants` at commit 2604a5e |
 | coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 97.0% by the design's own bench | r2 partition run; top `--only coverage` at 2604a5e |
@@ -94,12 +94,18 @@ Open:
   databases that ends, with the crossings entry taken out and the shift
   hold end of signoff/pending mended, then the release runs of both levels.
   With patience 8 the top's whole run took 5.0 hours on r1; on r2 its nine
-  timing sessions and power ended within 2.3 hours. A clean `make signoff`
-  from a clone of this commit should rebuild r2's layout: the top's
-  synthesis of the present RTL gives r2's netlist byte for byte, and the
-  shift port hold stage at both corners leaves r2's database as it was.
+  timing sessions and power ended within 2.3 hours. The top's synthesis of
+  the present RTL gives r2's netlist byte for byte, and the shift port hold
+  stage at both corners leaves r2's database as it was, so the layout at
+  this commit is r2's; a clean `make signoff` has not been run on it.
 - The partition's release run (`--release`) on r2 has not been made; its
   whole run with `--record` passed.
+- Own checks on r2: every one that ran to its end passed, and so did its
+  bad-input cases, but for the capture case of `make check-scan-cases`,
+  which was killed for memory while other runs shared the machine, before
+  its verdict (so the target failed), and was not run again. The capture
+  check with routed delays passed at FF, and its SS run and its bad-input
+  case were not run to their end. All passed on r1.
 - The top's clock tree meets 40 ps at SS (22.8 ps) but not at TT (42.4 ps,
   r2, `make clock-groups-top CLOCK_STAGE=final`), because the routed
   balance works at SS.
