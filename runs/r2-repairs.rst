@@ -214,11 +214,13 @@ All ran by make in the checkout of ea249fc on r2's databases:
   scan paths and its case;
 - static IR at 1.25 times power: func VDD 1.729% (top 1.443%, partition
   0.286%), VSS 1.802%; shift VDD 0.525%, VSS 0.501%;
-- failed, then run again: the bad-input cases of the scan checks, whose
-  capture case (``capture_open``) was killed for memory at 13:50 while the
-  continuous-integration run, both sign-off runs and the own checks ran
-  side by side; it had found the fault (clock rises in capture) but ended
-  before its verdict, which fails the target, as it should;
+- failed, then passed when run again: the bad-input cases of the scan
+  checks, whose capture case (``capture_open``) was killed for memory at
+  13:50 while the continuous-integration run, both sign-off runs and the
+  own checks ran side by side; it had found the fault (clock rises in
+  capture) but ended before its verdict, which fails the target, as it
+  should. Run again alone at 16:47: ``SCAN CASES PASS: 7 broken netlists
+  failed``;
 - the capture check with routed delays at FF: the same 9,398 of 68,646
   bits changed as without delays, and no failed timing check
   (``[tchk] ... 0 violation(s)``); its SS corner and its bad-input case had

@@ -101,11 +101,11 @@ Open:
 - The partition's release run (`--release`) on r2 has not been made; its
   whole run with `--record` passed.
 - Own checks on r2: every one that ran to its end passed, and so did its
-  bad-input cases, but for the capture case of `make check-scan-cases`,
-  which was killed for memory while other runs shared the machine, before
-  its verdict (so the target failed), and was not run again. The capture
-  check with routed delays passed at FF, and its SS run and its bad-input
-  case were not run to their end. All passed on r1.
+  bad-input cases. The capture check with routed delays passed at FF, and
+  its SS run and its bad-input case were not run to their end (both passed
+  on r1). `make check-scan-cases` failed once, when its capture case was
+  killed for memory before its verdict while other runs shared the
+  machine, and passed when run again (7 broken netlists failed).
 - The top's clock tree meets 40 ps at SS (22.8 ps) but not at TT (42.4 ps,
   r2, `make clock-groups-top CLOCK_STAGE=final`), because the routed
   balance works at SS.
