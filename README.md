@@ -22,8 +22,8 @@ register and the hub in its middle. doc/layout.png shows one partition.
 Figures come from run r2 (runs/r2-repairs.rst), the layout after the RTL
 repairs of the ring station, the pointer index and the read scheduling and
 result writes: both levels built to GDS at commit ea249fc with `make
-final-partition` and `make final-top` from an empty build folder, every own
-check run by make on those databases, and the sign-off command run on them,
+final-partition` and `make final-top` from an empty build folder, the own
+checks run by make on those databases, and the sign-off command run on them,
 the partition's whole run with `--record` at ea249fc and the top's whole run
 with `--record` at e302286 (the same RTL but for two comments, and the bump
 file of r2's top). Timing is at the slow corner (SS, 0.63 V, 100 C) for
