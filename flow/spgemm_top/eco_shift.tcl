@@ -21,16 +21,32 @@ source $platform/setRC.tcl
 set hold_margin 10
 set buffer_step 12
 
+# This timer passes no rising edge through an ICG whose SE is held at 1, so
+# with scan_en held high the registers behind the functional clock gates
+# have no clock and their ends are not read at all (run r2's sign-off missed
+# hold at one of them, axi_rdata[267] into u_read_return.beat_upper[267]).
+# The port hold sessions therefore leave scan_en free and hold the clock
+# multiplexers' selects, which scan_en drives with test_mode, at 1 in its
+# place. A free scan_en also keeps each scan flop's D and SI checks both in.
+set port_hold_sdc $results/port_hold.sdc
+set file [open $port_hold_sdc w]
+puts $file "source $::env(FLOW_SDC)"
+puts $file {unset_case_analysis [get_ports scan_en]}
+puts $file {set selects [get_pins -hierarchical {*_mux_*.u_select_n/A *_mux_*.u_mux/A2}]}
+puts $file {if {![llength $selects]} { error "no clock multiplexer select found" }}
+puts $file {set_case_analysis 1 $selects}
+close $file
+
 proc port_hold_misses {round} {
   extract_as_signoff $::results/eco_shift_$round.def $::results/eco_shift_$round.spef
-  set ::env(FLOW_PORT_HOLD_SDC) $::env(FLOW_SDC)
+  set ::env(FLOW_PORT_HOLD_SDC) $::port_hold_sdc
   set ::env(FLOW_PORT_HOLD_PORTS) {axi_* ring_*}
   set ::env(FLOW_PORT_HOLD_MARGIN) $::hold_margin
   set worst [dict create]
   foreach {corner libs} [list slow $::env(FLOW_LIBS) fast $::env(FLOW_LIBS_FAST)] {
     set ::env(FLOW_PORT_HOLD_LIBS) $libs
     set ::env(FLOW_PORT_HOLD_OUT) $::results/port_hold_${round}_$corner.txt
-    exec openroad -no_splash -no_init -threads 1 -exit flow/lib/port_hold.tcl > $::results/port_hold_${round}_$corner.log 2>@1
+    exec openroad -no_splash -no_init -threads 4 -exit flow/lib/port_hold.tcl > $::results/port_hold_${round}_$corner.log 2>@1
     set file [open $::env(FLOW_PORT_HOLD_OUT)]
     foreach line [split [read $file] \n] {
       if {[string match "#*" $line]} {
