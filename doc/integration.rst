@@ -211,9 +211,9 @@ partition chains, 4,288 to 4,292 flops in all. One pattern therefore takes
 plus the two capture pulses and the mode changes. ``make check-scan-capture``
 runs this sequence on the routed top without delays, and
 ``make check-scan-capture-delays`` runs it with the routed delays at FF and
-SS. Without delays it passes on run r2's databases, and with delays it
-passes there at FF; its SS run on r2 has not been run to its end (both
-corners passed on run r1's).
+SS. Without delays it passes on run r3's databases, and with delays it
+passes there at FF; its SS run has not been run to its end on r2 or r3
+(both corners passed on run r1's).
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -445,7 +445,7 @@ cell of the physical netlist lacks a supply connection. Two bad inputs, a
 LEF 0.2 um wider than its GDS and a physical netlist with one VDD pin left
 open, are seen to fail each time it runs.
 
-On the views of run r2:
+On the views of run r3:
 
 * every Liberty view, the top's shift views included, has exactly the ports
   of its netlist, 391 for the partition and 1,368 for the top, and the LEF
@@ -454,8 +454,8 @@ On the views of run r2:
   340.2 um); the only empty cells are the partition's SRAM and register
   file, which have no layout in the kit;
 * the netlists with physical cells link with every cell's VDD and VSS
-  connected, 25,282 logic instances of 305,412 in the partition and 80,478
-  of 1,773,442 in the top, the same as their logic netlists.
+  connected, 25,282 logic instances of 305,412 in the partition and 80,487
+  of 1,773,428 in the top, the same as their logic netlists.
 
 Slack is in ps, and the final stage of the top times only ``func``.
 
@@ -480,19 +480,26 @@ Slack is in ps, and the final stage of the top times only ``func``.
    * - top, ``func`` and ``capture``
      - 0.0 / 26.8
      - 0.0 / 30.6
-     - 0.0 / 5.7
-     - 0.0 / 9.8
+     - 0.0 / 11.9
+     - 0.0 / 11.9
    * - top, ``shift``
      - 0.0 / 31.3
      - not timed
      - 0.0 / 7.6
      - not timed
 
+The final stage reads the modes' constraints before it loads the extracted
+wires, so its port delays count from other reference registers than those
+of the views' constraints, which are written on the extracted wires. Its
+hold on a path from an input port can therefore differ from the views' by a
+few ps, 3.8 ps at SS on the top's AXI inputs in run r3. The views' figures
+are the ones that hold for integration.
+
 Known limits
 ------------
 
 * Release 1.0 has not been made. The README gives the state of each
-  level's sign-off on the databases of run r2, from which these views come.
+  level's sign-off on the databases of run r3, from which these views come.
 * The top's ``clk`` skew over its own registers is 22.8 ps at SS and
   42.4 ps at TT (run r2, ``make clock-groups-top CLOCK_STAGE=final``). The
   routed clock balance mixes threshold voltages in the tree, and it
@@ -508,5 +515,5 @@ Known limits
 * The scan shift checks run with the routed delays at both corners, and
   list failed timing checks without letting them change a register; the
   simulator does not apply the wire delays into the partition pins. The
-  capture check with delays passes at FF on run r2's databases; its SS run
-  on r2 has not been run to its end.
+  capture check with delays passes at FF on run r3's databases; its SS run
+  has not been run to its end on r2 or r3.

@@ -230,12 +230,12 @@ a broken copy of its input (``make check-scan-cases``,
    * - ``check-scan-top``
      - the same for the 16 engine chains, with the chain order, the lockup
        latches and the phase order 2, 3, 0, 1
-     - passes on the routed top (run r2): chains of 4,288 to 4,292 flops
+     - passes on the routed top (run r3): chains of 4,288 to 4,292 flops
    * - ``check-scan-capture``
      - loads random bits, gives two capture pulses at speed with
        ``scan_en`` low, unloads, and compares every bit with a second copy
        of the netlist given the same state
-     - passes on the routed top (run r2): 9,398 of 68,646 bits changed in
+     - passes on the routed top (run r3): 9,398 of 68,646 bits changed in
        capture, 320 unknown in both copies, every partition clock pin
        pulsed exactly twice
    * - ``check-xprop``
@@ -247,7 +247,7 @@ a broken copy of its input (``make check-scan-cases``,
        register, memory or clock, which the false paths through those pins
        in the ``func`` and ``capture`` constraints claim; logic values under
        case analysis decide where the data stops
-     - passes on the routed netlists of run r2; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
+     - passes on the routed netlists of run r3; fails on a partition netlist whose first scan flop takes ``scan_in[1]`` as data
    * - ``check-scan-partition-delays``, ``check-scan-top-delays``
      - the shift checks above with the cell and wire delays of the routed
        databases (SDF from their parasitics), at the fast corner with the
@@ -255,7 +255,7 @@ a broken copy of its input (``make check-scan-cases``,
        checks of the top compare the edge times of every partition clock
        pin with its column's phase, within 0.5 ns, and of ``shift_clk_out``
        with phase 0, within 1.0 ns
-     - both levels pass at both corners (run r2); the partition pins stay
+     - both levels pass at both corners (run r3); the partition pins stay
        within 0.047 ns of their phase at SS and ``shift_clk_out`` within
        0.426 ns; fails on a partition whose flop has a clock wire 3 ns late
        and on a top whose ``u_part5.ring_clk`` driver is 1 ns slow
@@ -266,9 +266,9 @@ a broken copy of its input (``make check-scan-cases``,
        instances, at both corners; the reference copy keeps none. Besides
        the bits, a failed timing check of the tested copy between the two
        ``scan_en`` changes fails the run
-     - passes at FF on run r2's databases (the same 9,398 of 68,646 bits
-       changed as without delays, no failed timing check), and its SS run on
-       r2 has not been run to its end; passed at FF and SS on run r1's: the
+     - passes at FF on run r3's databases (the same 9,398 of 68,646 bits
+       changed as without delays, no failed timing check), and its SS run
+       has not been run to its end on r2 or r3; passed at FF and SS on run r1's: the
        same 9,232 of 66,781
        bits changed as without delays, no failed timing check in the
        capture window, the partition ``clk`` pins 0.247 to 0.262 ns (FF) and

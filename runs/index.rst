@@ -444,3 +444,13 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - 0
      - 14,333
      - `r2 <r2-repairs.rst>`_
+   * - r3
+     - top
+     - r2 with the top's shift port hold stage reading the ends behind the clock gates (commit 10dadac), nine delay buffers; own checks, views and the top's whole run with ``--record``, which had not ended at landing, every slack item met and the slack check failed on the stale pending row (taken out)
+     - met
+     - 0
+     - +7.6 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 14,334
+     - `r3 <r3-port-hold.rst>`_

@@ -12,51 +12,52 @@ or-and.
 
 ![Routed engine: eight partitions in two mirrored rows, each with its six SRAMs along the outer edge and its register files under the pin edge, and the top's spine between the rows](doc/engine.png)
 
-The picture is the routed engine of run r2 without fill (`make picture`):
-the eight partitions stand in two mirrored rows with their SRAMs along the
-outer edges, and the top's logic fills the spine between them, with the R
-register and the hub in its middle. doc/layout.png shows one partition.
+The picture is the routed engine of run r2 without fill (`make picture`),
+which run r3 differs from by nine buffers: the eight partitions stand in two
+mirrored rows with their SRAMs along the outer edges, and the top's logic
+fills the spine between them, with the R register and the hub in its
+middle. doc/layout.png shows one partition.
 
 ## Targets and measured results
 
-Figures come from run r2 (runs/r2-repairs.rst), the layout after the RTL
-repairs of the ring station, the pointer index and the read scheduling and
-result writes: both levels built to GDS at commit ea249fc with `make
-final-partition` and `make final-top` from an empty build folder, the own
-checks run by make on those databases, and the sign-off command run on them,
-the partition's whole run with `--record` at ea249fc and the top's whole run
-with `--record` at e302286 (the same RTL but for two comments, and the bump
-file of r2's top). Timing is at the slow corner (SS, 0.63 V, 100 C) for
-setup and at the fast corner (FF) for hold, with 5% derates and 40 ps setup
-uncertainty. Simulation figures come from the testbench at commit fc1da3c.
+Figures come from run r3 (runs/r3-port-hold.rst). It is run r2
+(runs/r2-repairs.rst), built at commit ea249fc from an empty build folder,
+with the top's shift port hold stage and final stage run again at commit
+10dadac, which put nine delay buffers on AXI read data inputs. The
+partition's database is r2's. The own checks and `make views` ran on r3's
+databases, the partition's whole sign-off with `--record` ran on r2's at
+ea249fc, and the top's whole run with `--record` ran on r3's at 10dadac.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
+corner (FF) for hold, with 5% derates and 40 ps setup uncertainty.
+Simulation figures come from the testbench at commit fc1da3c.
 
-**Release 1.0 has not been made, and the top is not signed off.** The partition's whole run on r2 with `--record` gives SIGNOFF PASS. The top's whole run on r2 with `--record` and patience 8 had not ended when this commit was made: every check that had ended passed but two. The crossings check failed on a configuration entry for a chain end that r2's scan stitching no longer has, which is now taken out, and `--only crossings` then passes (10 of 10). The slack check failed on one hold end of 45,487, -0.18 ps in shift at FF from `axi_rdata[267]`, which signoff/pending lists with its cause as far as it is known. The exceptions, sdc, clocks, constrained, grid, macros, IR, routing and goals checks of the top had not ended, so the die-area and throughput goals of the top are not yet judged on r2.
+**Release 1.0 has not been made, and the top is not signed off.** The partition's whole run on r2 with `--record` gives SIGNOFF PASS. The top's whole run on r3 with `--record` had not ended when this commit was made. Every check that had ended passed but one: the slack check met every slack item in every mode and corner, shift hold at FF included, and failed only because the pending list still held the row for the shift hold miss of r2, under which nothing failed any more. The row is now taken out. The exceptions audits were still running (the shift audit at SS alone had taken more than two hours), and the sdc, clocks, constrained, IR, routing, levels and goals checks had not reported, so the top's die-area and throughput goals are not judged on r3.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 28 checks, with `--record` (not the release bars) | r2, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | not ended at this commit; passed: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, drc, lvs, electrical, corners, power, placement; failed: crossings (configuration entry, fixed), slack 53 of 54 (hold -0.18 ps, shift, FF) | r2, sign-off command (`--record`) |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | not ended at this commit; passed: lock, size, structure, design, coverage, bench, equiv, rtl, gatesim, mutants, grid, crossings, placement, macros, drc, lvs, parasitics, electrical, corners, power; failed: slack 54 of 55, on the stale pending row only (taken out) | r3, sign-off command (`--record`) |
 | clock, partition | 800 MHz (1.25 ns) | setup +125.9 ps, hold +9.8 ps, all modes and corners | r2, sign-off command |
-| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold +26.1 ps at SS, +17.3 ps at TT and +4.7 ps at FF in func and capture, +10.9 and +6.6 ps in shift at SS and TT, and -0.18 ps at one end at FF (pending) | r2, sign-off slack check |
+| clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold in func and capture +26.1 ps at SS, +18.6 ps at TT and +11.9 ps at FF, in shift +10.9, +16.1 and +7.6 ps | r3, sign-off slack check |
 | setup at the top's flip-flops (lockup latches aside), SS | met | func and capture +23.1 ps, shift +387.7 ps | r2, make report-setup-flops |
 | throughput, plus-times workload (reads and writes after 80 cycles, packed rows) | at least 7.2 merge steps a cycle | 7.411 | r2, sign-off bench check |
 | throughput, job of short passes (broadcast run) | at least 7.2 merge steps a cycle | 7.473, and the run fails below 7.2 | simulator, commit fc1da3c |
 | partition cells | 25,000 estimated | 22,451 synthesized | r2, sign-off size check |
-| top cells | 48,000 planned | 51,867 synthesized (21,822 registers), 80,455 after layout | r2, flow synthesis and final stage |
-| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um); 260,559 um2 (765.9 x 340.2 um) | r2, sign-off goals check (partition), floorplan (top) |
-| detailed route and DRC | no violation | none in the flow at either level; sign-off drc and lvs pass at the partition | r2 |
-| hold buffers | under 8% of cell area | partition 1.26% (587 cells); top 3.08% (5,240 cells) | r2, make check-figures-* |
-| SLVT share | at most 35% of cells | partition 0.8%, top 13.2% | r2, make check-figures-* |
+| top cells | 48,000 planned | 51,867 synthesized (21,822 registers), 80,464 after layout | r3, flow synthesis and final stage |
+| die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um); 260,559 um2 (765.9 x 340.2 um) | r2, sign-off goals check (partition); r3, floorplan (top) |
+| detailed route and DRC | no violation | none in the flow at either level; sign-off drc and lvs pass at both levels | r2 partition, r3 top |
+| hold buffers | under 8% of cell area | partition 1.26% (587 cells); top 3.08% (5,240 cells, and 9 port hold buffers) | r3, make check-figures-* |
+| SLVT share | at most 35% of cells | partition 0.8%, top 13.2% | r3, make check-figures-* |
 | clock tree, top | skew within the tree's 40 ps bound | 22.8 ps at SS over the top's 21,713 clk registers; 42.4 ps at TT | r2, make check-figures-top and make clock-groups-top CLOCK_STAGE=final |
-| clock arrival, partitions against the top | each copy's mean within 40 ps of the top's | clk +1.2 to +14.7 ps, ring_clk +7.7 to +21.4 ps | r2, make check-flat-clocks |
-| static IR at 1.25 times power, full-rate plus-times (func) | at most 3% per rail for the engine (2.7% aimed at); shares 0.5% partition, 2.5% top | VDD 1.729% (partition 0.286%, top 1.443%); VSS 1.802% (partition 0.335%, top 1.467%) | r2, make check-ir |
-| static IR at 1.25 times power, shift with random fill | as above | VDD 0.525% (partition 0.045%, top 0.480%); VSS 0.501% (partition 0.049%, top 0.452%) | r2, make check-ir |
-| shift phases at the flops | 2.0 to 3.0 ns apart | 2.33 to 2.75 ns at SS, 2.39 to 2.63 ns at FF | r2, make check-stagger |
-| flat timing of the engine | setup and hold met in every mode at both corners | met; hold +7.5 ps at FF in func and capture, +9.7 ps in shift | r2, make check-flat |
-| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners, partition clock pins within 0.047 ns of their phase at SS; capture at FF, with SS not run to its end | r2, make check-scan-*-delays |
-| hand-off views | every view read back | every Liberty view has its netlist's ports, each GDS its LEF's outline, both netlists of each level agree; top func hold read back 5.7 ps at FF against the final stage's 9.8 | r2, make views-readback |
-| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 95% in its r2 run, 90% and 100% with the tiles case added after it; top 96.7% and 95.0% (93.3% and 95.0% by the design's own bench) | r2 partition run; top `--only mutants` at commit 2604a5e |
-| coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 97.0% by the design's own bench | r2 partition run; top `--only coverage` at 2604a5e |
+| clock arrival, partitions against the top | each copy's mean within 40 ps of the top's | clk +1.2 to +14.7 ps, ring_clk +7.7 to +21.4 ps | r3, make check-flat-clocks |
+| static IR at 1.25 times power, full-rate plus-times (func) | at most 3% per rail for the engine (2.7% aimed at); shares 0.5% partition, 2.5% top | VDD 1.729% (partition 0.286%, top 1.443%); VSS 1.802% (partition 0.335%, top 1.467%) | r3, make check-ir |
+| static IR at 1.25 times power, shift with random fill | as above | VDD 0.525% (partition 0.045%, top 0.480%); VSS 0.501% (partition 0.049%, top 0.452%) | r3, make check-ir |
+| shift phases at the flops | 2.0 to 3.0 ns apart | 2.33 to 2.75 ns at SS, 2.39 to 2.63 ns at FF | r3, make check-stagger |
+| flat timing of the engine | setup and hold met in every mode at both corners | met; hold +9.7 ps at FF in every mode | r3, make check-flat |
+| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners; capture at FF, with SS not run to its end | r3, make check-scan-*-delays |
+| hand-off views | every view read back | every Liberty view has its netlist's ports, each GDS its LEF's outline, both netlists of each level agree; top func hold read back 11.9 ps at FF, as in the final stage | r3, make views-readback |
+| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 95% in its r2 run, 90% and 100% with the tiles case added after it; top 93.3% and 95.0% by the design's own bench, check passed | r2 partition run; r3 top run |
+| coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 97.0% by the design's own bench | r2 partition run; r3 top run |
 
 ## Status
 
@@ -84,28 +85,34 @@ Closed:
   3.08% of hold buffers and 22.8 ps of clk skew at SS.
 - The partition's whole sign-off on r2 with `--record`: SIGNOFF PASS, 28
   checks.
+- The shift port hold stage reads the ends behind the functional clock
+  gates (r3). The open timer passes no rising edge through an ICG whose SE
+  is held at 1, so with the scan enable held these ends had no clock in the
+  stage's sessions, and r2's sign-off missed one by 0.18 ps. The top's
+  whole sign-off on r3 meets hold in shift at FF with +7.6 ps.
 - Hand-off views of both levels (`make views`): GDS, LEF, Liberty a corner
   (and the top's shift views), netlists with and without physical cells,
   SPEF and each mode's constraints, read back by `make views-readback` on
-  r2's databases (doc/integration.rst).
+  r3's databases (doc/integration.rst).
 
 Open:
-- Release 1.0 and the top's sign-off. The top needs a whole run on r2's
-  databases that ends, with the crossings entry taken out and the shift
-  hold end of signoff/pending mended, then the release runs of both levels.
-  With patience 8 the top's whole run took 5.0 hours on r1; on r2 its nine
-  timing sessions and power ended within 2.3 hours. The top's synthesis of
-  the present RTL gives r2's netlist byte for byte, and the shift port hold
-  stage at both corners leaves r2's database as it was, so the layout at
-  this commit is r2's; a clean `make signoff` has not been run on it.
+- Release 1.0 and the top's sign-off. The top needs a whole run that ends,
+  at this commit or later, then the release runs of both levels. The
+  layout at this commit is r3's: the top's synthesis of the present RTL
+  gives r2's netlist byte for byte, and only the shift port hold and final
+  stages differ from r2. On r3 the top's whole run reached its power check
+  in 2.0 hours and its exceptions audits after that, one mode at a time;
+  the shift audit at SS had run 2 hours without ending when the work
+  landed. A whole run therefore needs about six hours or more on this
+  machine, with nothing else of size beside it. A clean `make signoff` has
+  not been run on r3.
 - The partition's release run (`--release`) on r2 has not been made; its
   whole run with `--record` passed.
-- Own checks on r2: every one that ran to its end passed, and so did its
-  bad-input cases. The capture check with routed delays passed at FF, and
-  its SS run and its bad-input case were not run to their end (both passed
-  on r1). `make check-scan-cases` failed once, when its capture case was
-  killed for memory before its verdict while other runs shared the
-  machine, and passed when run again (7 broken netlists failed).
+- Own checks on r3: every check that ran to its end passed, and so did its
+  bad-input cases. The capture check with routed delays passed at FF; its
+  SS run was killed for memory while other runs shared the machine, and its
+  second run was stopped at landing, so it has not been run to its end on
+  r2 or r3 (it passed on r1). Its bad-input case passed on r3.
 - The top's clock tree meets 40 ps at SS (22.8 ps) but not at TT (42.4 ps,
   r2, `make clock-groups-top CLOCK_STAGE=final`), because the routed
   balance works at SS.
@@ -118,9 +125,22 @@ Open:
   written.
 - The shift port hold stage picks its reference registers otherwise than
   sign-off, and keeps a 10 ps margin for that (runs/t25-clean-signoff.rst).
-- The Liberty views read back a top hold of 5.7 ps at FF in func, against
-  the final stage's 9.8 ps; on r1 the two agreed within 0.1 ps. The cause
-  has not been looked at.
+- The final stage reads the modes' constraints before it loads the
+  extracted wires, so its port delays count from other reference registers
+  than the hand-off views' constraints. On r2 this made its FF hold in func
+  9.8 ps where the views read 5.7 ps, on one AXI input path; on r3 both read
+  11.9 ps at FF, and 30.6 and 26.8 ps at SS (runs/r3-port-hold.rst).
+  Reading the constraints again after extraction changes a script that
+  every layout stage of both levels is stamped with, and is not made.
+- The flow's own shift hold repair, in the layout tool's timer, holds the
+  scan enable by case analysis and so does not see the registers behind the
+  functional clock gates in shift mode. Only the shift port hold stage reads
+  them. On r3 no end behind a gate is under +7.6 ps in shift at FF in the
+  open timer, and sign-off passes them.
+- The layout stages time the slow and the fast corner in one session. With
+  several corners loaded a divided clock can take the slow corner's latency
+  up to its divider at the fast one, so shift hold repair at FF may put in
+  buffers that sign-off does not need. This has not been measured here.
 - Review findings R3-4 and R3-5 (a two-lane build needs a beat register per
   lane in each transmitter and one fetch entry a lane), R3-6 (a ready B beat
   waits behind its lane's mask and A reads, up to 436 cycles in the tiles
@@ -131,7 +151,7 @@ Open:
   with the register's power-up fields. The integration notes therefore ask
   for the ring reset before the core reset at power-up; the design does not
   guard against it, and the four-state check cannot show it.
-- The testbench's runs take 44 s in Verilator, over the 40 s that the
+- The testbench's runs take 43 s in Verilator (r3 top run), over the 40 s that the
   sign-off command recommends for its gate-level and mutant runs.
 - Weaknesses of the own checks: static IR takes the activity from the
   partition's last sign-off run, scaled from the whole bench run to the job,
