@@ -56,8 +56,10 @@ Runs
      - both
    * - core_reset
      - a core reset alone in mid-traffic, counters after it, an access in the
-       first cycle after the reset ends, and reads of ID at all nine stations
+       first cycle after the reset ends, reads of ID at all nine stations
        with the reset falling at every ``clk`` offset across their handshake
+       at four ``ring_clk`` phases, and writes across the reset that must be
+       made exactly once
      - both
    * - ring_reset
      - a ring reset alone in mid-traffic, an access in the first cycle after
@@ -97,13 +99,63 @@ run checks that pointer 2^32 is read at ``A_PTR + 0x4_0000_0000`` and
 
 In the core reset sweep the nine reads of ID go out in falling hop order,
 one ring cycle apart, so that every station takes its read at the same
-``ring_clk`` edge. ``rst_n`` then falls 2 to 31 ``clk`` cycles after that
-edge and stays low for 3 to 12 cycles, and every response must carry its
-station's ID. The bench keeps ``ring_clk`` at one phase to ``clk`` (10 ns
-is exactly eight core cycles), so the sweep covers every ``clk`` offset but
-only that phase. It does not check that an access is made only once: a read
-of ID made again after the reset returns the right data, and a repeated
-write leaves nothing at the ports that the reset has not cleared.
+``ring_clk`` edge. ``rst_n`` then falls at the first ``clk`` falling edge
+that is at least 2 to 31 cycles after that edge and stays low for 3 to 12
+cycles, and every response must carry its station's ID. The core makes the
+access at the fourth ``clk`` edge after the ring edge. The ring side sees
+the acknowledge at the second ``ring_clk`` edge and takes the data at the
+third, and the acknowledge falls three ``clk`` cycles later, so the offsets
+cover the whole handshake.
+
+Since 10 ns is exactly eight core cycles, ``ring_clk`` keeps one phase to
+``clk`` unless the bench moves it. The sweep moves it by stretching one low
+time of ``ring_clk`` and runs at four phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_clk`` rising edge after a ``clk`` rising edge
+     - offsets
+   * - 245 ps, the phase at which the bench starts
+     - 2 to 31
+   * - 625 ps (on the falling edge of ``clk``), 937 ps, and 0 ps (on the
+       rising edge)
+     - 2, 9, 13, 14, 18, 21, 22, 23, 24, 28
+
+The subset puts the synchronized reset at the access, while the acknowledge
+crosses, as it reaches the ring side, around the fall of the request and
+after the acknowledge has fallen. The stretches add up to one ``clk``
+period, so the rest of the run keeps the starting phase.
+
+Note that the bench has no delays. At every phase each step of the
+handshake falls on the same ``clk`` and ``ring_clk`` edge, counted from the
+edge that takes the reads, and a flop that samples the other domain on a
+coincident edge takes the old value. The phases therefore give the
+synchronizers no new case, which only a simulation with delays could. A
+ring station whose acknowledge and read data take the core reset fails the
+sweep at offsets 9 and 14 to 21 at the starting phase, and at 9, 14 and 18
+(and 21 at 625 ps) at the other three.
+
+A second sweep checks that an access which meets a core reset is made
+exactly once. The top station takes a job start with ``ROW_COUNT`` = 1 and
+every partition a write of ``STEPS0``, all at one ``ring_clk`` edge, and
+``rst_n`` falls at least 5, 9, 13 or 20 cycles after it. The memory answers
+reads after 200 cycles, so nothing returns before the reset.
+
+* An AR at the port shows that the top made its access before the reset.
+  The partitions made theirs in the same cycle, since all nine stations and
+  reset synchronizers are alike and run on the same clocks. The reset
+  clears the job and the counters, so ``STATUS`` and every ``STEPS0`` must
+  read 0 afterwards. A second access would leave ``STATUS`` done, because
+  the job has no rows by then, and ``STEPS0`` at the written value.
+* Without an AR, either every access was made before the reset (all read
+  0) or every one after it (``STATUS`` done and every ``STEPS0`` written).
+
+The check sees only the ports, so it holds on the netlists as well. It
+fails at all four offsets on a ring station whose acknowledge takes the core
+reset and on one whose capture is not blocked by the acknowledge, while the
+ID sweep and every other run of the top pass on both. It rests on the
+stations running in step.
 
 Throughput
 ----------

@@ -12,6 +12,7 @@ module spgemm_tb;
   logic ring_rst_n = 1'b0;
   bit   clk_hold = 1'b0;         // clock stays low while set
   bit   ring_clk_hold = 1'b0;
+  real  ring_stretch_ns = 0.0;   // added once to the next ring_clk half period
 
   initial begin
     real value;
@@ -22,10 +23,17 @@ module spgemm_tb;
     forever #(period_ns / 2.0) clk = ~clk & ~clk_hold;
   end
 
-  // The ring clock starts at an odd offset so its edges drift across the core clock.
+  // The ring clock starts at an odd offset, so that its rising edges fall
+  // 245 ps after those of clk.
   initial begin
+    real half_ns;
     #3.37;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk & ~ring_clk_hold;
+    forever begin
+      half_ns = ring_period_ns / 2.0 + ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(half_ns);
+      ring_clk = ~ring_clk & ~ring_clk_hold;
+    end
   end
 
   // DUT
@@ -196,6 +204,12 @@ module spgemm_tb;
 
   always @(posedge clk)
     core_cycle++;
+
+  longint unsigned ar_valid_cycles = '0;
+
+  always @(posedge clk)
+    if (axi_arvalid === 1'b1)
+      ar_valid_cycles++;
 
   // WATCHDOG
   initial begin
@@ -1405,10 +1419,66 @@ module spgemm_tb;
     run_simple(t);
   endtask
 
+  // RING CLOCK PHASE
+  // The present time in ps. The time is first copied, because the
+  // simulator truncates $realtime to whole ns inside a cast.
+  function automatic longint now_ps();
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // rising edge of ring_clk after the last rising edge of clk, in ps
+  function automatic int ring_phase_ps();
+    longint period_ps = longint'(period_ns * 1000.0);
+    return int'((now_ps() - period_ps / 2) % period_ps);
+  endfunction
+
+  // One low time of ring_clk is stretched, which moves every later edge of
+  // ring_clk by the same time against clk.
+  task automatic set_ring_phase(int phase_ps);
+    int period_ps = int'(period_ns * 1000.0);
+    @(posedge ring_clk);
+    ring_stretch_ns = real'((phase_ps - ring_phase_ps() + period_ps) % period_ps) / 1000.0;
+    @(posedge ring_clk);
+    if (ring_phase_ps() != phase_ps)
+      fail($sformatf("ring_clk phase %0d ps after clk, expected %0d ps", ring_phase_ps(), phase_ps));
+  endtask
+
+  // rst_n falls at the first falling edge of clk that is at least offset
+  // cycles after the ring_clk edge at which the task is called. The time is
+  // computed and not counted in clk edges, because at some phases a clk edge
+  // meets the ring_clk edge, and the count would then depend on the
+  // simulator's order.
+  task automatic reset_after_ring_edge(int offset, int low_cycles);
+    longint period_ps = longint'(period_ns * 1000.0);
+    longint edge_ps = now_ps();
+    longint fall_ps = (edge_ps + offset * period_ps + period_ps - 1) / period_ps * period_ps;
+    #(real'(fall_ps - edge_ps) / 1000.0);
+    rst_n = 1'b0;
+    #(low_cycles * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // One request a station, sent in falling hop order one ring cycle apart,
+  // so that all nine stations take theirs at the same ring_clk edge. The
+  // core reset then falls at the given clk offset from that edge.
+  task automatic requests_across_reset(bit [1:0] kind, bit [7:0] address, bit [31:0] values[9], int offset,
+                                       int low_cycles);
+    for (int hop = 8; hop >= 0; hop--) begin
+      @(negedge ring_clk);
+      u_ring.drive(1'b1, kind, 4'(hop), address, values[hop]);
+    end
+    @(posedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        u_ring.drive(1'b0, '0, '0, '0, '0);
+      end
+      reset_after_ring_edge(offset, low_cycles);
+    join
+  endtask
+
   // ID READS ACROSS A CORE RESET
-  // Reads of ID go out in falling hop order one ring cycle apart, so that
-  // all nine stations take theirs at the same ring_clk edge. The core reset
-  // then falls at the given clk offset from that edge.
   task automatic ids_across_reset(int offset, int low_cycles);
     int top_answers = 0;
     int partition_answers = 0;
@@ -1417,21 +1487,7 @@ module spgemm_tb;
     bit [31:0] wrong = '0;
 
     u_ring.flush_seen();
-    for (int hop = 8; hop >= 0; hop--) begin
-      @(negedge ring_clk);
-      u_ring.drive(1'b1, 2'd0, 4'(hop), 8'h00, 32'd0);
-    end
-    @(posedge ring_clk);
-    fork
-      begin
-        @(negedge ring_clk);
-        u_ring.drive(1'b0, '0, '0, '0, '0);
-      end
-      begin
-        repeat (offset) @(posedge clk);
-        core_reset(low_cycles);
-      end
-    join
+    requests_across_reset(2'd0, 8'h00, '{default: 32'd0}, offset, low_cycles);
 
     for (int n = 0; n < 9; n++) begin
       u_ring.expect_flit(2'd2, 8'h00, 60, found, data);
@@ -1454,6 +1510,75 @@ module spgemm_tb;
     u_ring.flush_seen();
   endtask
 
+  // ONE ACCESS ACROSS A CORE RESET
+  // The top station takes a job start and every partition a write of STEPS0
+  // at the same ring_clk edge, and rst_n falls as in the ID reads. The job
+  // has one row, so an AR at the port shows that the top made its access
+  // before the reset. The partitions made theirs in the same cycle, because
+  // all nine stations and reset synchronizers are alike and share both
+  // clocks. The reset clears the job and the counters, so STATUS and STEPS0
+  // must read 0 afterwards, and a second access would leave STATUS done (the
+  // job then has no rows) and STEPS0 written. Without an AR, either every
+  // access was made before the reset or every one after it.
+  task automatic writes_across_reset(int offset, int low_cycles);
+    localparam bit [31:0] MARK = 32'h5354_4500;
+    bit found;
+    bit started;
+    bit [31:0] data;
+    bit [31:0] status;
+    int cleared = 0;
+    int written = 0;
+    longint unsigned ar_before;
+    bit [31:0] values[9];
+
+    reg_write(0, 8'h05, 32'd1);
+    u_ring.flush_seen();
+    ar_before = ar_valid_cycles;
+    foreach (values[hop])
+      values[hop] = (hop == 0) ? 32'd1 : MARK | hop;
+    requests_across_reset(2'd1, 8'h01, values, offset, low_cycles);
+
+    for (int n = 0; n < 9; n++) begin
+      u_ring.expect_flit(2'd3, 8'h01, 60, found, data);
+      if (!found) begin
+        fail($sformatf("one access: rst_n low from clk %0d for %0d cycles, %0d of 9 write responses", offset,
+                       low_cycles, n));
+        break;
+      end
+    end
+    started = ar_valid_cycles != ar_before;
+
+    // STATUS and every STEPS0, read at one edge as well
+    for (int hop = 8; hop >= 0; hop--) begin
+      @(negedge ring_clk);
+      u_ring.drive(1'b1, 2'd0, 4'(hop), (hop == 0) ? 8'h02 : 8'h01, 32'd0);
+    end
+    @(negedge ring_clk);
+    u_ring.drive(1'b0, '0, '0, '0, '0);
+    u_ring.expect_flit(2'd2, 8'h02, 60, found, status);
+    if (!found)
+      status = 32'hFFFF_FFFF;
+    for (int n = 0; n < 8; n++) begin
+      u_ring.expect_flit(2'd2, 8'h01, 60, found, data);
+      if (found && data == 0)
+        cleared++;
+      else if (found && data[31:4] == MARK[31:4] && data[3:0] inside {[1:8]})
+        written++;
+    end
+
+    if (started && (status != 0 || cleared != 8))
+      fail($sformatf("one access: rst_n low from clk %0d for %0d cycles, a second access after the reset (AR seen, STATUS %08h, STEPS0 cleared in %0d and written in %0d of 8)",
+                     offset, low_cycles, status, cleared, written));
+    else if (!started && !(status == 0 && cleared == 8) && !(status == 32'h2 && written == 8))
+      fail($sformatf("one access: rst_n low from clk %0d for %0d cycles, STATUS %08h with STEPS0 cleared in %0d and written in %0d of 8",
+                     offset, low_cycles, status, cleared, written));
+    repeat (4) @(posedge ring_clk);
+    if (u_ring.seen.size() != 0)
+      fail($sformatf("one access: %0d extra flits, first kind %0d hop %0d", u_ring.seen.size(), u_ring.seen[0].kind,
+                     u_ring.seen[0].hop));
+    u_ring.flush_seen();
+  endtask
+
   // CORE RESET ALONE
   task automatic test_core_reset();
     test_case t;
@@ -1463,6 +1588,10 @@ module spgemm_tb;
     result res;
     real offsets[7] = '{-45.0, -22.0, -9.0, -3.0, 0.0, 2.0, 6.0};
     bit [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h0F0F_5555};
+    int sweep_phases[3] = '{625, 937, 0};   // ps after a clk rising edge
+    int phase_offsets[10] = '{2, 9, 13, 14, 18, 21, 22, 23, 24, 28};
+    int single_offsets[4] = '{5, 9, 13, 20};
+    int start_phase;
 
     // every counter bit holds a one and a zero until the reset clears it
     foreach (patterns[n]) begin
@@ -1547,11 +1676,32 @@ module spgemm_tb;
     end
     u_memory.stray_response = 1'b0;
 
-    // The offsets span the handshake: the core makes the access about 9 clk
-    // cycles after the stations take the reads, and the ring side takes the
-    // data about 12 cycles after that.
+    // The core makes the access at the fourth clk edge after the stations
+    // take the reads. The ring side sees the acknowledge two ring_clk cycles
+    // after that edge and takes the data one cycle later, and the
+    // acknowledge falls three clk cycles after that. The synchronized reset
+    // falls two clk edges after rst_n, so offsets 2 to 31 reach every step
+    // of the handshake. At the other phases the subset puts the reset at the
+    // access, while the acknowledge crosses, as it arrives, around the fall
+    // of the request and after the acknowledge falls.
+    @(posedge ring_clk);
+    start_phase = ring_phase_ps();
     for (int offset = 2; offset <= 31; offset++)
       ids_across_reset(offset, 3 + offset % 10);
+    foreach (sweep_phases[n]) begin
+      set_ring_phase(sweep_phases[n]);
+      foreach (phase_offsets[i])
+        ids_across_reset(phase_offsets[i], 3 + phase_offsets[i] % 10);
+    end
+    set_ring_phase(start_phase);
+
+    // No read returns before the reset, so the one-row job issues no write.
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 200;
+    foreach (single_offsets[i])
+      writes_across_reset(single_offsets[i], 3 + single_offsets[i] % 10);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
 
     // the job again, from the start
     t.name = "after core reset";

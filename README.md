@@ -161,9 +161,10 @@ Open:
   letting them change a register, and the simulator does not apply the
   wire delays into the partition pins. The Liberty views leave out
   exceptions given with `-through` or `-to`. The bench's shift run is on the
-  RTL only and is not counted at a release. The core reset sweep keeps
-  `ring_clk` at one phase to `clk`, and nothing checks that a ring access
-  is made only once (doc/verification.rst).
+  RTL only and is not counted at a release. The bench has no delays, so
+  the core reset sweep's four `ring_clk` phases give the ring station's
+  synchronizers no new case, and its check that a ring access is made once
+  rests on the nine stations running in step (see Verification).
 - Repeated lines that the duplicates tool finds between the top's ECO
   stages (eco.tcl and eco_shift.tcl, shift.tcl) are left as they are,
   since a change to those scripts rebuilds the top's layout.
