@@ -249,7 +249,8 @@ ci-early: $(P)/place/place.def $(T)/synth/synth.v
 OWN_CHECKS := check-divider check-scan-partition check-scan-top check-scan-capture check-scan-cases check-xprop check-xprop-cases \
 	check-scan-partition-delays check-scan-top-delays check-scan-delay-cases check-scan-capture-delays check-scan-capture-delay-cases \
 	check-flat check-flat-clocks check-flat-cases check-stagger check-stagger-cases check-figures-partition check-figures-top \
-	check-figures-cases check-ir check-ir-cases check-scan-inert check-scan-inert-cases
+	check-figures-cases check-ir check-ir-cases check-scan-inert check-scan-inert-cases check-constraints-top \
+	check-constraints-cases
 
 # The partition's sign-off runs beside the top's flow, and the own checks
 # beside the top's sign-off. The IR check takes the activity of the

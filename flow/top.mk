@@ -115,3 +115,31 @@ $(CLOCK_GROUP_LOGS): FORCE
 
 clock-groups-top: $(CLOCK_GROUP_LOGS)
 	@grep -h '^CLOCK GROUPS' $^
+
+# CONSTRAINTS OF THE ROUTED TOP
+# Each mode's constraints on the top's final database: every query finds
+# what it names, and check_setup finds no unconstrained endpoint, unclocked
+# register, bad generated clock or loop. The cases add a query that matches
+# nothing and drop ring_clk, and each must fail with its own message.
+CONSTRAINT_MODES := func shift capture
+CONSTRAINT_CASES := unmatched_query dropped_clock
+CONSTRAINT_CASE_TEXT_unmatched_query := matches.nothing
+CONSTRAINT_CASE_TEXT_dropped_clock := unclocked besides.unread
+
+# $(call routed_constraints,MODE,SDC FILES,LOG)
+routed_constraints = mkdir -p $(dir $(3)) && FLOW_LIBS='$(CELL_LIBS) $(VIEWS)/$(PARTITION)_slow.lib' \
+	FLOW_PARTITION_LEF=$(VIEWS)/$(PARTITION).lef FLOW_RESULTS=$(dir $(3)) FLOW_DB=$(T)/final/final.odb FLOW_BLOCK=$(TOP) \
+	FLOW_MODE=$(1) FLOW_SDC='$(2)' $(call layout,flow/check/routed_constraints.tcl,$(3))
+
+.PHONY: check-constraints-top check-constraints-cases
+check-constraints-top: $(T)/final/final.odb
+	@failed=0; $(foreach mode,$(CONSTRAINT_MODES),( $(call routed_constraints,$(mode),constraints/$(TOP).$(mode).sdc,$(T)/constraints/$(mode).log) ) \
+	>/dev/null 2>&1 || failed=1; grep -h '^PASS\|^FAIL' $(T)/constraints/$(mode).log || { echo "FAIL $(mode): no verdict"; failed=1; };) exit $$failed
+
+check-constraints-cases: $(T)/final/final.odb
+	@$(foreach case,$(CONSTRAINT_CASES),if ( $(call routed_constraints,func,constraints/$(TOP).func.sdc tests/cases/$(case).sdc,\
+	$(T)/constraints/cases/$(case).log) ) >/dev/null 2>&1; then echo "FAIL case $(case) passed"; exit 1; fi; \
+	$(foreach text,$(CONSTRAINT_CASE_TEXT_$(case)),grep -q '^FAIL .*$(text)' $(T)/constraints/cases/$(case).log \
+	|| { echo "FAIL case $(case) failed without '$(text)'"; exit 1; };) \
+	grep -h '^FAIL' $(T)/constraints/cases/$(case).log | head -2 | sed 's/^/$(case): /';) \
+	echo "CONSTRAINT CASES PASS: a query that matches nothing and a dropped clock failed"
