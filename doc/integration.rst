@@ -211,9 +211,8 @@ partition chains, 4,288 to 4,292 flops in all. One pattern therefore takes
 plus the two capture pulses and the mode changes. ``make check-scan-capture``
 runs this sequence on the routed top without delays, and
 ``make check-scan-capture-delays`` runs it with the routed delays at FF and
-SS. Without delays it passes on run r3's databases, and with delays it
-passes there at FF; its SS run has not been run to its end on r2 or r3
-(both corners passed on run r1's).
+SS. It passes on run r3's databases without delays and with the delays at
+both corners.
 
 The engine's 16 chains, which partitions each one passes, and the eight
 registers outside scan are listed in the design specification, Test and scan.
@@ -500,6 +499,10 @@ Known limits
 
 * Release 1.0 has not been made. The README gives the state of each
   level's sign-off on the databases of run r3, from which these views come.
+  The top's exceptions, sdc, constrained and clocks checks rest on an
+  audit that cannot end within a sign-off run on the project's machine.
+  The constraints of each mode pass the project's own check on the routed
+  top (``make check-constraints-top``).
 * The top's ``clk`` skew over its own registers is 22.8 ps at SS and
   42.4 ps at TT (run r2, ``make clock-groups-top CLOCK_STAGE=final``). The
   routed clock balance mixes threshold voltages in the tree, and it
@@ -515,5 +518,4 @@ Known limits
 * The scan shift checks run with the routed delays at both corners, and
   list failed timing checks without letting them change a register; the
   simulator does not apply the wire delays into the partition pins. The
-  capture check with delays passes at FF on run r3's databases; its SS run
-  has not been run to its end on r2 or r3.
+  capture check with delays passes at both corners on run r3's databases.

@@ -318,10 +318,9 @@ a broken copy of its input (``make check-scan-cases``,
        instances, at both corners; the reference copy keeps none. Besides
        the bits, a failed timing check of the tested copy between the two
        ``scan_en`` changes fails the run
-     - passes at FF on run r3's databases (the same 9,398 of 68,646 bits
-       changed as without delays, no failed timing check), and its SS run
-       has not been run to its end on r2 or r3; passed at FF and SS on run r1's: the
-       same 9,232 of 66,781
+     - passes at FF and SS on run r3's databases (the same 9,398 of 68,646
+       bits changed as without delays, no failed timing check); passed at
+       FF and SS on run r1's: the same 9,232 of 66,781
        bits changed as without delays, no failed timing check in the
        capture window, the partition ``clk`` pins 0.247 to 0.262 ns (FF) and
        0.466 to 0.490 ns (SS) behind the ``clk`` port. Fails on a top whose

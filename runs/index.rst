@@ -446,7 +446,7 @@ sign-off command writes its recorded figures to signoff.csv (``signoff run
      - `r2 <r2-repairs.rst>`_
    * - r3
      - top
-     - r2 with the top's shift port hold stage reading the ends behind the clock gates (commit 10dadac), nine delay buffers; own checks, views and the top's whole run with ``--record``, which had not ended at landing, every slack item met and the slack check failed on the stale pending row (taken out)
+     - r2 with the top's shift port hold stage reading the ends behind the clock gates (commit 10dadac), nine delay buffers; own checks and views; the partition's release run (SIGNOFF PASS) and the top's whole run at 286de30, every check passed but the four that rest on the exceptions audits, which cannot end within a run on this machine
      - met
      - 0
      - +7.6 (shift, FF, sign-off)

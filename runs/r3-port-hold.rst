@@ -149,7 +149,7 @@ Every check that ran to its end passed, and so did its bad-input cases:
 - scan shift at both levels, without and with the routed delays at both
   corners (partition clock pins within 0.047 ns of their phase at SS), and
   the capture check without delays (9,398 of 68,646 bits changed) and with
-  the routed delays at FF;
+  the routed delays at FF, and at SS in a later run (below);
 - flat timing, hold +29.8 ps at SS and +9.7 ps at FF in func and capture,
   +22.6 and +9.7 ps in shift, the partitions' clock arrivals (clk +1.2 to
   +14.7 ps, ring_clk +7.7 to +21.4 ps from the top's means) and the shift
@@ -161,5 +161,95 @@ Every check that ran to its end passed, and so did its bad-input cases:
 The first capture check without delays was killed for memory while other
 runs shared the machine, and passed when run again. The capture check with
 delays at SS was killed for memory too, and its second run was stopped at
-landing, so it has not been run to its end on r3.Its bad-input case passed: a
+landing. Its third run, alone beside the sign-off runs at commit 286de30,
+passed: the same 9,398 of 68,646 bits changed as without delays, and no
+failed timing check in the capture window. Its bad-input case passed: a
 partition ``clk`` driver 1 ns slow failed in capture.
+
+Sign-off at commit 286de30
+--------------------------
+
+The same databases were judged again at commit 286de30, which differs from
+10dadac in documents and the pending list only, with sign-off 1.6d.
+
+The partition's release run came first. Its last whole run, r2's at
+ea249fc, had read an older copy of ``rtl/top/spgemm_result_writer.sv``,
+whose comments have changed since, and the top's levels check fails a
+partition run whose RTL has changed since. It passed in 15 minutes::
+
+    SIGNOFF PASS spgemm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with mutants 27 of 30 and 20 of 20, coverage 99.6% and 96.5%, setup
++125.9 ps and hold +9.8 ps.
+
+The top's whole run with ``--record`` started next, alone but for the
+capture check with delays at SS and the testbench's checks below. Its lines
+up to the audits::
+
+    PASS  bench        16 of 16 items passed, 127 s
+    PASS  gatesim      24 of 24 items passed, 1091 s
+    PASS  mutants      2 of 2 items passed, 1156 s
+    PASS  crossings    10 of 10 items passed, 1313 s
+    PASS  drc          3 of 3 items passed, 3130 s
+    PASS  power        4 of 4 items passed, 5222 s
+    PASS  electrical   19 of 19 items passed, 8103 s
+    PASS  slack        54 of 54 items passed, 8116 s
+    PASS  corners      14 of 14 items passed, 8116 s
+    PASS  ir           2 of 2 items passed, 8470 s
+
+Lock, size, structure, design, coverage, equiv, rtl, placement, grid,
+macros, lvs and parasitics passed as well. The worst slack is r3's, above.
+
+The command runs its timer sessions on this top one at a time. It expects
+each session on the 523 MB database to take 22 times its size, and itself
+to grow to 60 times, so no second session fits beside the first on this
+machine's 47 GB. The nine timing sessions took 1.75 hours this way, and
+the exceptions audits of the three modes came after the IR sessions, 2.3
+hours into the run. An audit searches from each of the top's 1,304 ports
+alone, once with the path exceptions held back and once with them, and
+the shift audit at SS, which started at 03:04, read 358 ports in 45
+minutes, 7.5 s a port:
+
+.. code-block:: text
+
+   time   ports read before the path exceptions
+   03:28   77
+   03:38  142
+   03:48  240
+   03:58  305
+   04:13  435
+
+With the 20 minutes that each audit spends on the pairs of clocks first,
+one audit takes about 6 hours, the three about 17, and the
+whole run cannot end within the 8 hours in which every run on this machine
+must end. The exceptions, sdc, constrained and clocks checks rest on the
+audits, and stand in signoff/pending as items that the sign-off command
+cannot serve on this machine. The run was stopped in its shift audit at
+landing and wrote no record.
+
+The checks that come after the audits ran in a run of their own
+(``--only``, with structure, placement and bench for the figures that
+levels and goals read), beside the whole run::
+
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 174 s
+    PASS  routing      6 of 6 items passed, 1583 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_merge_steps_per_cycle=7.411 bench_cycles=24337 bench_short_pass_steps_per_cycle=7.617 die_area_um2=2.6056e+05 core_area_um2=2.5936e+05 cell_area_um2=14334 wire_length_um=1.9998e+06
+
+In place of the four checks that rest on the audits, ``make
+check-constraints-top`` reads each mode's
+constraints on the routed top and passes in all three: every query matches,
+and check_setup finds no unconstrained endpoint but the unread inputs that
+the configuration lists, no unclocked register, no bad generated clock and
+no loop. Its cases fail on a query that matches nothing and on a dropped
+``ring_clk`` (181 unclocked register pins). Neither it nor any other own
+check looks at the clock-pin slew at TT, the spread of the registers on
+port paths, or the comments on each exception.
+
+At commit 1cb08b7, which adds to the testbench's core reset run, the
+sign-off command's bench, coverage, mutant and gate-level checks passed at
+both levels (``--only``): the top's bench took 44 s, its mutants 93.3% and
+95.0% by the design's own bench, the partition's 90% and 100%.

@@ -25,23 +25,39 @@ Figures come from run r3 (runs/r3-port-hold.rst). It is run r2
 with the top's shift port hold stage and final stage run again at commit
 10dadac, which put nine delay buffers on AXI read data inputs. The
 partition's database is r2's. The own checks and `make views` ran on r3's
-databases, the partition's whole sign-off with `--record` ran on r2's at
-ea249fc, and the top's whole run with `--record` ran on r3's at 10dadac.
+databases. The partition's release run (`--release`) and the top's whole
+run with `--record` ran on them at commit 286de30, and the sign-off
+command's bench, coverage, mutant and gate-level checks of both levels ran
+again at commit 1cb08b7, which changed only the testbench.
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% derates and 40 ps setup uncertainty.
-Simulation figures come from the testbench at commit fc1da3c.
+Simulation figures come from the testbench at commit 1cb08b7.
 
-**Release 1.0 has not been made, and the top is not signed off.** The partition's whole run on r2 with `--record` gives SIGNOFF PASS. The top's whole run on r3 with `--record` had not ended when this commit was made. Every check that had ended passed but one: the slack check met every slack item in every mode and corner, shift hold at FF included, and failed only because the pending list still held the row for the shift hold miss of r2, under which nothing failed any more. The row is now taken out. The exceptions audits were still running (the shift audit at SS alone had taken more than two hours), and the sdc, clocks, constrained, IR, routing, levels and goals checks had not reported, so the top's die-area and throughput goals are not judged on r3.
+**Release 1.0 has not been made, and the top is not signed off.** The
+partition's release run on r2's database at commit 286de30 gives SIGNOFF
+PASS. The top's whole sign-off cannot end within a run on this machine. Its
+exceptions audit searches from each of the top's 1,304 ports alone, before
+and after the path exceptions, in each of the three modes, at about 7.5 s a
+search, and the sign-off command runs its timer sessions on the top one at
+a time, so the audits alone need about 17 hours. The top's exceptions,
+sdc, constrained and clocks checks, which rest on that audit, stand in
+signoff/pending as items that the sign-off command cannot serve on this
+machine, and `make
+check-constraints-top` stands in for them in part. Every other check of the
+top passed on r3 at commit 286de30, in the whole run with `--record`, which
+was stopped in its shift audit, and in a run of the checks that come after
+the audits (routing, levels and goals). No run of the top has written its
+record, so the top's rows of runs/signoff.csv are still run r1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 28 checks, with `--record` (not the release bars) | r2, sign-off command |
-| sign-off, top | SIGNOFF PASS in func, shift and capture | not ended at this commit; passed: lock, size, structure, design, coverage, bench, equiv, rtl, gatesim, mutants, grid, crossings, placement, macros, drc, lvs, parasitics, electrical, corners, power; failed: slack 54 of 55, on the stale pending row only (taken out) | r3, sign-off command (`--record`) |
+| sign-off, partition | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS, 29 checks, with the release bars (`--release`) | r2, sign-off command at 286de30 |
+| sign-off, top | SIGNOFF PASS in func, shift and capture | not signed off; every check passed but exceptions, sdc, constrained and clocks, whose audit cannot end within a run here (pending, as items the sign-off command cannot serve); own constraints check passes in every mode | r3, sign-off command at 286de30 (whole run stopped in its audits, and `--only` routing, levels, goals); make check-constraints-top |
 | clock, partition | 800 MHz (1.25 ns) | setup +125.9 ps, hold +9.8 ps, all modes and corners | r2, sign-off command |
 | clock, top | 800 MHz (1.25 ns) | setup met in every mode and corner (0 ps at lockup latches that borrow); hold in func and capture +26.1 ps at SS, +18.6 ps at TT and +11.9 ps at FF, in shift +10.9, +16.1 and +7.6 ps | r3, sign-off slack check |
 | setup at the top's flip-flops (lockup latches aside), SS | met | func and capture +23.1 ps, shift +387.7 ps | r2, make report-setup-flops |
 | throughput, plus-times workload (reads and writes after 80 cycles, packed rows) | at least 7.2 merge steps a cycle | 7.411 | r2, sign-off bench check |
-| throughput, job of short passes (broadcast run) | at least 7.2 merge steps a cycle | 7.473, and the run fails below 7.2 | simulator, commit fc1da3c |
+| throughput, job of short passes (broadcast run) | at least 7.2 merge steps a cycle | 7.617, and the run fails below 7.2 | sign-off bench check at 286de30 and 1cb08b7 |
 | partition cells | 25,000 estimated | 22,451 synthesized | r2, sign-off size check |
 | top cells | 48,000 planned | 51,867 synthesized (21,822 registers), 80,464 after layout | r3, flow synthesis and final stage |
 | die area | at most 24,110 um2 partition, 260,600 um2 top | 24,106 um2 (183.7 x 131.2 um); 260,559 um2 (765.9 x 340.2 um) | r2, sign-off goals check (partition); r3, floorplan (top) |
@@ -54,10 +70,10 @@ Simulation figures come from the testbench at commit fc1da3c.
 | static IR at 1.25 times power, shift with random fill | as above | VDD 0.525% (partition 0.045%, top 0.480%); VSS 0.501% (partition 0.049%, top 0.452%) | r3, make check-ir |
 | shift phases at the flops | 2.0 to 3.0 ns apart | 2.33 to 2.75 ns at SS, 2.39 to 2.63 ns at FF | r3, make check-stagger |
 | flat timing of the engine | setup and hold met in every mode at both corners | met; hold +9.7 ps at FF in every mode | r3, make check-flat |
-| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners; capture at FF, with SS not run to its end | r3, make check-scan-*-delays |
+| scan shift and capture with routed delays | every chain at both corners | shift at both levels and corners; capture at both corners | r3, make check-scan-*-delays |
 | hand-off views | every view read back | every Liberty view has its netlist's ports, each GDS its LEF's outline, both netlists of each level agree; top func hold read back 11.9 ps at FF, as in the final stage | r3, make views-readback |
-| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 95% in its r2 run, 90% and 100% with the tiles case added after it; top 93.3% and 95.0% by the design's own bench, check passed | r2 partition run; r3 top run |
-| coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 97.0% by the design's own bench | r2 partition run; r3 top run |
+| mutants | at least 85% of 30 caught, and 70% of 20 more in control logic, at each level | partition 90% and 100%; top 93.3% and 95.0% by the design's own bench | sign-off mutant check at 286de30 and 1cb08b7 |
+| coverage | 90% of lines and branches at each level | partition 99.6% and 96.5%; top 99.5% and 97.0% by the design's own bench | sign-off coverage check at 286de30 and 1cb08b7 |
 
 ## Status
 
@@ -83,36 +99,30 @@ Closed:
 - Both levels laid out again from the repaired RTL (r2): a clean detailed
   route at both levels, the top at 21.9% cell density in the same outline,
   3.08% of hold buffers and 22.8 ps of clk skew at SS.
-- The partition's whole sign-off on r2 with `--record`: SIGNOFF PASS, 28
-  checks.
+- The partition's release run (`--release`) on r2's database at commit
+  286de30: SIGNOFF PASS, 29 checks.
 - The shift port hold stage reads the ends behind the functional clock
   gates (r3). The open timer passes no rising edge through an ICG whose SE
   is held at 1, so with the scan enable held these ends had no clock in the
   stage's sessions, and r2's sign-off missed one by 0.18 ps. The top's
   whole sign-off on r3 meets hold in shift at FF with +7.6 ps.
+- The own checks on r3, each with its bad-input cases, the capture check
+  with routed delays at both corners included.
 - Hand-off views of both levels (`make views`): GDS, LEF, Liberty a corner
   (and the top's shift views), netlists with and without physical cells,
   SPEF and each mode's constraints, read back by `make views-readback` on
   r3's databases (doc/integration.rst).
 
 Open:
-- Release 1.0 and the top's sign-off. The top needs a whole run that ends,
-  at this commit or later, then the release runs of both levels. The
-  layout at this commit is r3's: the top's synthesis of the present RTL
-  gives r2's netlist byte for byte, and only the shift port hold and final
-  stages differ from r2. On r3 the top's whole run reached its power check
-  in 2.0 hours and its exceptions audits after that, one mode at a time;
-  the shift audit at SS had run 2 hours without ending when the work
-  landed. A whole run therefore needs about six hours or more on this
-  machine, with nothing else of size beside it. A clean `make signoff` has
-  not been run on r3.
-- The partition's release run (`--release`) on r2 has not been made; its
-  whole run with `--record` passed.
-- Own checks on r3: every check that ran to its end passed, and so did its
-  bad-input cases. The capture check with routed delays passed at FF; its
-  SS run was killed for memory while other runs shared the machine, and its
-  second run was stopped at landing, so it has not been run to its end on
-  r2 or r3 (it passed on r1). Its bad-input case passed on r3.
+- Release 1.0 and the top's sign-off. The top's whole run reaches its
+  exceptions audits after about 2.3 hours, once the nine timing sessions
+  and the IR sessions have run one at a time, and each audit then needs
+  about 6 hours (the shift audit at SS read 358 ports in 45 minutes).
+  The four checks that rest on the audits are pending with the reason, and
+  the top's release run cannot end either. The layout at this commit is
+  r3's: the top's synthesis of the present RTL gives r2's netlist byte for
+  byte, and only the shift port hold and final stages differ from r2. A
+  clean `make signoff` has not been run on r3.
 - The top's clock tree meets 40 ps at SS (22.8 ps) but not at TT (42.4 ps,
   r2, `make clock-groups-top CLOCK_STAGE=final`), because the routed
   balance works at SS.
@@ -151,8 +161,9 @@ Open:
   with the register's power-up fields. The integration notes therefore ask
   for the ring reset before the core reset at power-up; the design does not
   guard against it, and the four-state check cannot show it.
-- The testbench's runs take 43 s in Verilator (r3 top run), over the 40 s that the
-  sign-off command recommends for its gate-level and mutant runs.
+- The testbench's runs take 44 s in Verilator at the top (sign-off bench
+  check at 1cb08b7), over the 40 s that the sign-off command recommends for
+  its gate-level and mutant runs.
 - Weaknesses of the own checks: static IR takes the activity from the
   partition's last sign-off run, scaled from the whole bench run to the job,
   counts each SRAM at the specification's 3.0 or 1.5 mW, and takes the
@@ -194,8 +205,10 @@ level's layout to GDS, with the partition's hand-off views in
 (`check-scan-partition-delays`, `check-scan-top-delays`), the capture
 check with routed delays (`check-scan-capture-delays`), `check-xprop`,
 `check-flat`, `check-flat-clocks`, `check-stagger`,
-`check-figures-partition`, `check-figures-top`, `check-ir` and
-`check-scan-inert`, each with its `-cases` target of bad inputs. Reports
+`check-figures-partition`, `check-figures-top`, `check-ir`,
+`check-scan-inert` and `check-constraints-top` (each mode's constraints on
+the routed top: every query matches, and check_setup is clean but for the
+unread inputs), each with its `-cases` target of bad inputs. Reports
 outside it: `make report-hold-classes` (the top's hold buffers by the ends
 they serve), `make report-setup-flops` (setup at the top's flip-flops in
 each mode), `make clock-groups-top CLOCK_STAGE=final` (clock arrivals by
