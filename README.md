@@ -42,8 +42,7 @@ search, and the sign-off command runs its timer sessions on the top one at
 a time, so the audits alone need about 17 hours. The top's exceptions,
 sdc, constrained and clocks checks, which rest on that audit, stand in
 signoff/pending as items that the sign-off command cannot serve on this
-machine, and `make
-check-constraints-top` stands in for them in part. Every other check of the
+machine, and `make check-constraints-top` stands in for them in part. Every other check of the
 top passed on r3 at commit 286de30, in the whole run with `--record`, which
 was stopped in its shift audit, and in a run of the checks that come after
 the audits (routing, levels and goals). No run of the top has written its
@@ -175,7 +174,7 @@ Open:
   RTL only and is not counted at a release. The bench has no delays, so
   the core reset sweep's four `ring_clk` phases give the ring station's
   synchronizers no new case, and its check that a ring access is made once
-  rests on the nine stations running in step (see Verification).
+  rests on the nine stations running in step (Verification, Runs).
 - Repeated lines that the duplicates tool finds between the top's ECO
   stages (eco.tcl and eco_shift.tcl, shift.tcl) are left as they are,
   since a change to those scripts rebuilds the top's layout.
